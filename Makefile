@@ -57,21 +57,36 @@ place-report:
 
 # Clock tree, routing and the final layout. Each stage writes its own database, and ORFS reruns
 # only the stages whose inputs changed.
-.PHONY: cts route final gds flow layout-image
+.PHONY: cts route final fill gds flow layout-image
+
+# Hold in the test modes, one session for each corner and mode, on the database of the tree
+TEST_HOLD = $(BUILD)/objects/test_mode_hold.done
+TEST_HOLD_STEPS = fast:capture fast:shift slow:capture slow:shift
+# Routed and extracted, the group clocks reached the synchronizers 0.4 ns later than the estimate
+TEST_HOLD_MARGIN = 0.5
 
 cts:
 	$(ORFS) cts
+	$(MAKE) --no-print-directory $(TEST_HOLD)
 
-route:
+$(TEST_HOLD): $(RESULTS)/4_1_cts.odb flow/scripts/test_mode_hold.tcl flow/sdc/shift.sdc flow/sdc/capture.sdc
+	for step in $(TEST_HOLD_STEPS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/test_mode_hold.tcl CORNERS=$${step%%:*} TEST_MODE=$${step##*:} \
+	    TEST_HOLD_MARGIN=$(TEST_HOLD_MARGIN) RUN_LOG_NAME_STEM=4_2_test_hold_$${step%%:*}_$${step##*:} > /dev/null || exit 1; \
+	done
+	touch $@
+
+route: cts
 	$(ORFS) route
 
-# The kit's seal ring goes in with the GDS merge, and the kit's metal fill follows on the merged
-# GDS. Activ and GatPoly come from the cells, the decaps and the fill cells, since the kit's fill of
-# those layers would put shapes over cells. The kit's density rules must then pass.
+# The kit's seal ring goes in with the GDS merge. Activ and GatPoly fill in tiles go outside every
+# cell, the kit's metal fill follows, and our own finer metal fill tops up the 800 um windows that
+# the kit's fill leaves thin. The kit's density rules must then pass.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 DIE_AREA   := $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
 SEAL_RING   = $(BUILD)/objects/sealring.gds
+FILL_STEPS  = $(BUILD)/objects/fill
 DENSITY_DIR = $(BUILD)/reports/density
 
 $(SEAL_RING): flow/config.mk
@@ -79,16 +94,24 @@ $(SEAL_RING): flow/config.mk
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$(word 3,$(DIE_AREA)) \
 	  -rd height=$(word 4,$(DIE_AREA)) -rd output=$@ > $(@D)/sealring.log 2>&1
 
-final: $(SEAL_RING)
+final: $(SEAL_RING) cts
 	$(ORFS) finish SEAL_GDS=$(SEAL_RING)
 	DATABASE=$(RESULTS)/6_final.odb OUTPUT=$(RESULTS)/6_final.odb \
 	  $(OPENROAD) -exit -no_init flow/scripts/unique_names.tcl > $(BUILD)/logs/6_names.log 2>&1
-	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(RESULTS)/6_final.gds -rd no_activ \
-	  $(RESULTS)/6_1_merged.gds > $(BUILD)/logs/6_fill.log 2>&1 || { tail -5 $(BUILD)/logs/6_fill.log; exit 1; }
+	$(MAKE) --no-print-directory fill
+
+fill:
+	mkdir -p $(FILL_STEPS)
+	klayout -b -r flow/scripts/device_fill.py -rd input=$(RESULTS)/6_1_merged.gds -rd output=$(FILL_STEPS)/device.gds \
+	  > $(FILL_STEPS)/device.log 2>&1 || { tail -5 $(FILL_STEPS)/device.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(FILL_STEPS)/kit.gds -rd no_activ \
+	  $(FILL_STEPS)/device.gds > $(FILL_STEPS)/kit.log 2>&1 || { tail -5 $(FILL_STEPS)/kit.log; exit 1; }
+	klayout -b -r flow/scripts/metal_fill.drc -rd input=$(FILL_STEPS)/kit.gds -rd output=$(RESULTS)/6_final.gds \
+	  -rd threads=$(THREADS) > $(FILL_STEPS)/metal.log 2>&1 || { tail -5 $(FILL_STEPS)/metal.log; exit 1; }
 	rm -rf $(DENSITY_DIR)
 	$(PYTHON) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(RESULTS)/6_final.gds --topcell=$(DESIGN) --density_only \
-	  --density_thr=$(THREADS) --run_dir=$(DENSITY_DIR) > $(BUILD)/logs/6_density.log 2>&1 \
-	  || { tail -5 $(BUILD)/logs/6_density.log; exit 1; }
+	  --density_thr=$(THREADS) --run_dir=$(DENSITY_DIR) > $(FILL_STEPS)/density.log 2>&1 \
+	  || { tail -5 $(FILL_STEPS)/density.log; exit 1; }
 	$(PYTHON) flow/scripts/density_markers.py $(DENSITY_DIR)
 
 gds: final
@@ -149,8 +172,9 @@ handoff:
 # checks on the final database. Both halves run to the end, and the target fails if either failed.
 .PHONY: signoff signoff-run
 
+# The whole run records its main figures in runs/signoff.csv, which is committed with the run
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
 signoff:
 	$(MAKE) --no-print-directory flow

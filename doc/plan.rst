@@ -476,6 +476,14 @@ toggle, the receivers' sync state, the BIST stop request and its acknowledgement
 The output data changes on the rising edge of ``clk_out`` and ``tx_clk`` rises half a period later,
 so the framer's 5.0 ns setup and 1.0 ns hold are met with the clock centred in the data eye.
 
+Pins in the test modes. The tester holds its output strobe for 8% of the test period, which is 4 ns
+in capture and in each group's shift cycle, and at the fast corner an output register reaches its
+pad about 2.8 ns after the ``clk_core`` edge. So each output pad is driven through a short chain of
+delay cells (about six at 0.3 ns each at the fast corner), and ``tx_clk`` takes one cell more than
+the longest link chain, so that clock and data still arrive together at the framer. In shift the
+asynchronous inputs reach their synchronizers through delay cells for the same reason. The tester's
+timing is given in the interface document, under the test procedure.
+
 Clock tree. The core clock runs from the corner pad as a planned trunk to a root near the core
 centre, where the four group clock gates, the divider and the phase counter sit, and balanced
 branches go to the four quadrants. Insertion delay is at most 3.5 ns from the pad at the slow

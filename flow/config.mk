@@ -87,6 +87,7 @@ export CLOCK_ROOT_LEAD = 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
 export FLOW_SDC = $(FLOW_SDC_DIR)/flow.sdc
+export SRAM_HOLD_MARGIN = 0.4
 
 # Global routing, with timing repair on its parasitics and antenna repair with margin
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl

@@ -64,6 +64,12 @@ to_ns = "workload_end_ns"
 name = ["u_pad_tx_clk/pad", "*u_pad_tx_link*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the output pads' max_capacitance of the Liberty lies below the 10 pF board load that their delay tables reach"
 
+# The output clock divider sits on the trunk root, so that clk_out reaches the output registers
+# together with the core leaves. It is a port register of the output links and leads the others.
+[[timing.offset]]
+name = ["u_core.u_clocking.divider_q*"]
+reason = "the output clock divider is clocked from the trunk root, about 1.6 ns ahead of the leaves, so that the clk_out tree below it ends with the core tree"
+
 # Clock-domain crossings
 
 [[crossing]]

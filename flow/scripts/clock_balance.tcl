@@ -53,7 +53,7 @@ proc delay_branch {loads amount} {
   set gained 0.0
   set cells 0
   while {1} {
-    insert_buffer -load_pins $head -buffer_cell $cell -buffer_name clock_delay -net_name clock_delay
+    insert_buffer -load_pins $head -buffer_cell $cell -buffer_name clock_delay -net_name clock_delay_net
     incr cells
     set step [expr {[arrival $probe] - $before - $gained}]
     set gained [expr {[arrival $probe] - $before}]
@@ -69,7 +69,8 @@ proc delay_branch {loads amount} {
 }
 
 # A strong buffer beside each gate and mux that CTS built a tree below, since sg13g2_slgcp_1
-# drives the wire to the top of a tree with a slow edge
+# drives the wire to the top of a tree with a slow edge. It stands 6 um off, because a buffer
+# that abuts its gate leaves a net with no wire, which extraction skips.
 set tree_roots {}
 foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_2"] {
   set tree 0
@@ -79,8 +80,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 || ref
   if {$tree} {
     set box [[sta::sta_to_db_inst $cell] getBBox]
     insert_buffer -net [get_full_name [output_net $cell]] -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
-      -buffer_name clock_root -net_name clock_root \
-      -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+      -buffer_name clock_root -net_name clock_root_net \
+      -location [list [expr {[ord::dbu_to_microns [$box xMax]] + 6.0}] [ord::dbu_to_microns [$box yMin]]]
     lappend tree_roots [list $cell [output_net [get_cells -of_objects [lindex [loads_of [output_net $cell]] 0]]]]
   }
 }
@@ -163,7 +164,8 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
 
 # Phase counter on the trunk root. The divider stays there without delay: clk_out then reaches the
 # output registers together with the core leaves, so the crossings into clk_out need no hold
-# padding and its insertion delay stays well inside the limit.
+# padding and its insertion delay stays well inside the limit. Delayed by 0.7 ns, it left the
+# two-corner hold repair stuck on those crossings after nine buffers.
 set phase_registers [get_pins -of_objects [get_cells u_core.u_clocking.shift_phase*] -filter "name == CLK"]
 set amount [expr {$target - $::env(CLOCK_ROOT_LEAD) - [median_arrival $phase_registers]}]
 lassign [delay_branch $phase_registers $amount] cells gained

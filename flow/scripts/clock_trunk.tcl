@@ -5,19 +5,13 @@ set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
-proc move_to {inst x y} {
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-}
-
 # Root cells
 set root_cells [get_cells {u_core.u_clocking.g_group*.u_group_gate.u_gate u_core.u_clocking.shift_phase*
   u_core.u_clocking.divider_q* u_core.u_clocking.u_clk_out_source.u_buf u_core.u_clocking.u_out_mux.u_mux}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set column 0
 foreach cell $root_cells {
-  set inst [sta::sta_to_db_inst $cell]
-  move_to $inst [expr {$centre_x + ($column % 4 - 2) * [ord::microns_to_dbu 8.0]}] \
+  [sta::sta_to_db_inst $cell] setLocation [expr {$centre_x + ($column % 4 - 2) * [ord::microns_to_dbu 8.0]}] \
     [expr {$centre_y + ($column / 4) * $row_height}]
   incr column
 }
@@ -45,7 +39,8 @@ proc clear_of_macros {x y halo} {
 }
 
 # Trunk. The repeaters are spread evenly on the line from the pad pin to the root and inserted
-# from the pad on, since insert_buffer puts each new buffer next to the loads.
+# from the pad on, since insert_buffer puts each new buffer next to the loads. Nets and cells get
+# different names, because a SPEF with a net and an instance of one name is read wrongly.
 set pad_pin [[$block findInst u_pad_clk_core] findITerm p2c]
 set root_net [$pad_pin getNet]
 set pad_box [$pad_pin getBBox]
@@ -60,14 +55,14 @@ for {set index 1} {$index <= $repeaters} {incr index} {
     [expr {$pad_y + $fraction * ($centre_y - $pad_y)}] [ord::microns_to_dbu 4.0]] x y
   insert_buffer -net [$root_net getName] -buffer_cell $::env(CLOCK_TRUNK_BUFFER) \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clock_trunk_$index -net_name clock_trunk_$index
+    -buffer_name clock_trunk_$index -net_name clock_trunk_net_$index
 }
 
 # Double width and spacing on the trunk nets. Global routing keeps them on Metal4 and Metal5 with
 # the rest of the clock tree above the leaves.
 create_ndr -name clock_trunk -width {Metal4:Metal5 0.4} -spacing {Metal4:Metal5 0.42}
 foreach net [$block getNets] {
-  if {[string match clock_trunk_* [$net getName]]} {
+  if {[string match clock_trunk_net_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }

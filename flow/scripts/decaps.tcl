@@ -1,9 +1,9 @@
 # Decap cells in the white space of the rows, before detailed routing
 #
-# The kit's density rules want 35% Activ and 15% GatPoly over the die. The cells with plain fill
-# cells gave 32.6% and 11.7%, and fill shapes may not cover a cell, so the white space takes decap
-# cells, which carry about twice the Activ and GatPoly of a fill cell. Placed before detailed
-# routing, they leave Metal1 spacing clean. Fill cells close the gaps too narrow for a decap.
+# The kit's density rules want 35% Activ and 15% GatPoly over the die, and fill may not cover a
+# cell. A decap carries more Activ and GatPoly than a fill cell of its width and also feeds the
+# grid, so the white space takes decaps. Placed before detailed routing, they leave Metal1 spacing
+# clean. Fill cells close the gaps too narrow for a decap after routing.
 
 set_pdnsim_net_voltage -net VDD -voltage 1.2
 analyze_power_grid -net VDD

@@ -54,22 +54,44 @@ for {set group 0} {$group < 4} {incr group} {
   set_output_delay -clock shift_clk$group -min -4.0 $outputs
 }
 
-# Every other pin against the test clock
+# The links that carry no scan data are captured by the receivers alone, plane A in group 0 and
+# plane B in group 1, so the tester drives them in that group's cycle as it does the scan inputs
+set link_inputs {}
+for {set group 0} {$group < 2} {incr group} {
+  set plane [lindex {rxa rxb} $group]
+  set inputs {}
+  foreach port [get_ports ${plane}_link*] {
+    if {[get_full_name $port] ni [join $scan_inputs]} {
+      lappend inputs $port
+    }
+  }
+  set_input_delay -clock shift_clk$group -max 10.0 $inputs
+  set_input_delay -clock shift_clk$group -min 2.5 $inputs
+  lappend link_inputs {*}[lmap port $inputs {get_full_name $port}]
+}
+
+# Every other output changes only on the edge of one group, so the tester strobes it in that
+# group's cycle too. The SPI slave shifts in group 0, the registers in group 1 and the output
+# link registers in group 2.
+set group_outputs {
+  {spi_miso}
+  {irq}
+  {tx_link0[2] tx_link0[3] tx_link1[2] tx_link1[3] tx_link2[2] tx_link2[3] tx_link3[2] tx_link3[3]}
+}
+for {set group 0} {$group < 3} {incr group} {
+  set outputs [get_ports [lindex $group_outputs $group]]
+  set_output_delay -clock shift_clk$group -max 20.0 $outputs
+  set_output_delay -clock shift_clk$group -min -4.0 $outputs
+}
+
+# Every other input against the test clock
 set held_inputs {clk_core test_mode scan_en rst_n}
 set other_inputs {}
 foreach port [get_ports -filter "direction == input" *] {
   set name [get_full_name $port]
-  if {$name ni $held_inputs && $name ni [join $scan_inputs]} {
+  if {$name ni $held_inputs && $name ni [join $scan_inputs] && $name ni $link_inputs} {
     lappend other_inputs $port
-  }
-}
-set other_outputs {}
-foreach port [get_ports -filter "direction == output" *] {
-  if {[get_full_name $port] ni [concat tx_clk [join $scan_outputs]]} {
-    lappend other_outputs $port
   }
 }
 set_input_delay -clock clk_test -max 2.5 $other_inputs
 set_input_delay -clock clk_test -min 0.625 $other_inputs
-set_output_delay -clock clk_test -max 5.0 $other_outputs
-set_output_delay -clock clk_test -min -1.0 $other_outputs

@@ -1,6 +1,7 @@
-# Each SRAM read data bit, with its test bypass cells and its register, is placed beside its pin.
-# The read path has about 0.8 ns after the macro's clock-to-DOUT, and placement had left some of
-# these registers behind the macro or across a channel.
+# Cells that serve SRAM pins go beside them: each read data bit with its test bypass cells and its
+# register, and the clock gate of each SRAM clock. The read path has about 0.8 ns after the
+# macro's clock-to-DOUT, and placement had left some of these registers behind the macro or across
+# a channel. A clock gate left there reached its routed macro 0.8 ns after the balanced tree.
 
 set block [ord::get_db_block]
 
@@ -68,4 +69,32 @@ foreach macro [$block getInsts] {
     }
   }
 }
-utl::info FLW 976 "$placed read path cells placed beside their SRAM pins."
+# Clock gates whose output reaches only pins of one macro, beside the middle of those pins
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set output [$gate findITerm GCLK]
+  set macro NULL
+  set pins {}
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      if {![[[$load getInst] getMaster] isBlock]} {
+        set macro NULL
+        break
+      }
+      set macro [$load getInst]
+      lappend pins $load
+    }
+  }
+  if {$macro eq "NULL"} {
+    continue
+  }
+  lassign [outward $macro [lindex $pins [expr {[llength $pins] / 2}]]] x y dx dy
+  set master [$gate getMaster]
+  set distance [ord::microns_to_dbu 4.0]
+  $gate setLocation [expr {$x + $dx * $distance - ($dx < 0 ? [$master getWidth] : 0)}] \
+    [expr {$y + $dy * $distance - ($dy < 0 ? [$master getHeight] : 0)}]
+  incr placed
+}
+utl::info FLW 976 "$placed read path cells and SRAM clock gates placed beside their pins."

@@ -1,0 +1,115 @@
+# Hold at the pins in a test mode, on the database of the clock tree
+#
+# The flow repairs against the functional constraints alone. In shift and capture the tester's
+# timing is fixed by the specification's port budgets (inputs from 5% of the period, outputs held
+# for 8% of it), and the registers behind the pins see the test clock through the whole tree. So
+# the asynchronous inputs miss hold at their synchronizers and every output misses its 4 ns hold
+# at the fast corner. Each run takes one mode at one corner, since with two corners loaded a
+# generated clock mixes their latencies. Delay cells go in front of each short output pad and each
+# short register behind an input, one cell per pin and round.
+#
+# tx_link is timed against tx_clk in functional mode with about 0.4 ns of setup slack and 5.7 ns
+# of hold slack, so tx_clk then gets one delay cell more than the longest chain on a link output.
+# Data and forwarded clock move together, and the clock edge moves a little toward the middle of
+# the data eye.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+read_sdc $::env(FLOW_SDC_DIR)/$::env(TEST_MODE).sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set hold_cell sg13g2_dlygate4sd3_1
+set margin $::env(TEST_HOLD_MARGIN)
+
+# The input pin of the pad that drives an output port. The port's net also reaches the bond pad.
+proc pad_input {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    set input [[$iterm getInst] findITerm c2p]
+    if {$input ne "NULL"} {
+      return [get_pins "[[$iterm getInst] getName]/c2p"]
+    }
+  }
+  utl::error FLW 980 "No pad drives $port_name."
+}
+
+# Load pins to delay: the pad of each short output, and each short register behind an input.
+# The path ends are read out before any cell goes in.
+proc short_pins {margin} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {[sta::Pin_is_top_level_port $end]} {
+      lappend found [list output [get_full_name $end]]
+    } elseif {[sta::Pin_is_top_level_port $start]} {
+      lappend found [list input $end]
+    }
+  }
+  return $found
+}
+
+set inserted 0
+for {set round 0} {$round < 12} {incr round} {
+  set short [short_pins $margin]
+  if {![llength $short]} {
+    break
+  }
+  foreach item $short {
+    lassign $item kind name
+    if {$kind eq "output"} {
+      insert_buffer -load_pins [pad_input $name] -buffer_cell $::hold_cell -buffer_name output_hold \
+        -net_name output_hold_net
+    } else {
+      insert_buffer -load_pins $name -buffer_cell $::hold_cell -buffer_name input_hold \
+        -net_name input_hold_net
+    }
+    incr inserted
+  }
+  estimate_parasitics -placement
+}
+set left [short_pins 0.0]
+utl::info FLW 981 "$::env(TEST_MODE) at $::env(CORNERS): $inserted delay cells in $round rounds,\
+  [llength $left] pins still short of hold."
+
+# Length of the chain of delay cells right in front of a pad
+proc chain_length {pin} {
+  set length 0
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ne $::hold_cell} {
+      return $length
+    }
+    incr length
+    set iterm [$driver findITerm A]
+  }
+}
+
+# Forwarded clock one cell behind the longest link output chain
+set longest 0
+foreach port [get_ports tx_link*] {
+  set longest [expr {max($longest, [chain_length [pad_input [get_full_name $port]]])}]
+}
+set clock_pin [pad_input tx_clk]
+set added 0
+while {$longest && [chain_length $clock_pin] < $longest + 1} {
+  insert_buffer -load_pins $clock_pin -buffer_cell $::hold_cell -buffer_name tx_clk_delay \
+    -net_name tx_clk_delay_net
+  incr added
+}
+utl::info FLW 982 "tx_clk: $added delay cells, [chain_length $clock_pin] in front of its pad."
+
+detailed_placement
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/4_cts.odb
