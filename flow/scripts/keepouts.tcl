@@ -1,6 +1,9 @@
 # Rows and placement keep-outs around the SRAMs
 
-cut_rows -halo_width_x 2 -halo_width_y 2
+# With a 2 um halo the PWell between a turned SRAM's NWell and the cells' beside its long sides came
+# to 1.77 um (112 NW.b1 markers), under the kit's 1.8 um between wells of different nets, so the
+# halo beside the macros is 3 um.
+cut_rows -halo_width_x 3 -halo_width_y 2
 
 # Each buffer pair faces a 90 um pin channel. Its middle 50 um is blocked softly so that the
 # placer leaves the channel mouth to the wires, while the 20 um along each pin edge takes the

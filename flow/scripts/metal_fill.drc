@@ -28,7 +28,7 @@ end
   [4.0, 2.0, 1.0].each do |length|
     width, height = vertical ? [1.0, length] : [length, 1.0]
     shape = fill_pattern("#{name}_fill_#{length.to_i}").shape(layer, 22, box(0.0, 0.0, width, height))
-    room = room.fill_with_left(shape, hstep(width + 0.42), vstep(height + 0.42), multi_origin)
+    room = room.fill_with_left(shape, hstep(width + 0.42), vstep(height + 0.42), origin(0.0, 0.0))
   end
   log("#{name}: #{thin.data.count} thin windows")
 end
