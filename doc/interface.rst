@@ -86,7 +86,7 @@ SPI
 ===
 
 The slave works in mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sclk``, and
-``spi_miso`` changes 3 to 6 core cycles after a rising edge and holds until 3 core cycles after the
+``spi_miso`` changes 3 to 7 core cycles after a rising edge and holds until 3 core cycles after the
 next one. ``spi_sclk`` may run at most at one eighth of the core clock, with high and low times of
 at least 4 core cycles. ``spi_cs_n`` must fall at least 4 core cycles before the first rising edge
 of ``spi_sclk`` and stay high for at least 8 core cycles between frames.

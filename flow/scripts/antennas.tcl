@@ -6,6 +6,14 @@
 # The checks that repair left out are back before the stage writes its constraints
 restore_repair
 
+# Slew and capacitance once more, since the stage's timing repair resizes drivers after its own
+# repair_design. One buffer it left driving four BIST collars read 334 fF against 300 extracted.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 25
+detailed_placement
+global_route -end_incremental
+
 repair_antennas -iterations 5 -ratio_margin 40
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log

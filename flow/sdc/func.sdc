@@ -51,15 +51,18 @@ set_output_delay -clock tx_clk -max 5.0 [get_ports tx_link*]
 set_output_delay -clock tx_clk -min -1.0 [get_ports tx_link*]
 
 # Reset, frame pulse and SPI inputs are asynchronous and each enters a synchronizer.
-# Bound the pad-to-first-stage path to half a core cycle and drop its hold check.
+# Bound the pad-to-first-stage path to one core cycle and drop its hold check. The bound leaves
+# room for the delay cells that meet the tester's hold in shift, and a cycle of skew between
+# them is well inside the SPI and frame pulse timing.
 set async_inputs [get_ports {rst_n frame_pulse spi_sclk spi_cs_n spi_mosi}]
-set_max_delay -ignore_clock_latency 3.57 -from $async_inputs
+set_max_delay -ignore_clock_latency 7.14 -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # SPI data and the interrupt are sampled by a host that is slow against the core clock.
-# Bound the register-to-pad path to 10 ns and drop the hold check.
+# Bound the register-to-pad path to 13 ns and drop the hold check. The bound leaves room for the
+# delay cells that hold these pins for the tester's 4 ns in the test modes.
 set async_outputs [get_ports {spi_miso irq}]
-set_max_delay 10.0 -to $async_outputs
+set_max_delay 13.0 -to $async_outputs
 set_false_path -hold -to $async_outputs
 
 # The scan inputs share bit 0 of the link pads, so in functional use the first register of each
