@@ -7,10 +7,11 @@
 restore_repair
 
 # Slew and capacitance once more, since the stage's timing repair resizes drivers after its own
-# repair_design. One buffer it left driving four BIST collars read 334 fF against 300 extracted.
+# repair_design. One buffer it left driving four BIST collars read 334 fF against 300 extracted,
+# where the global routes gave it under 225 fF, so capacitance keeps half its limit in hand here.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin 25
+repair_design -slew_margin 25 -cap_margin 50
 detailed_placement
 global_route -end_incremental
 
