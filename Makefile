@@ -81,7 +81,9 @@ route: cts
 
 # The kit's seal ring goes in with the GDS merge. Activ and GatPoly fill in tiles go outside every
 # cell, the kit's metal fill follows, and our own finer metal fill tops up the 800 um windows that
-# the kit's fill leaves thin. The kit's density rules must then pass.
+# the kit's fill leaves thin. The kit's density deck then runs on the filled GDS. Its markers are
+# printed and left to sign-off's drc check, so that the rebuild goes on to sign-off, while a deck
+# that leaves no report stops the flow.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 DIE_AREA   := $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
@@ -110,9 +112,9 @@ fill:
 	  -rd threads=$(THREADS) > $(FILL_STEPS)/metal.log 2>&1 || { tail -5 $(FILL_STEPS)/metal.log; exit 1; }
 	rm -rf $(DENSITY_DIR)
 	$(PYTHON) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(RESULTS)/6_final.gds --topcell=$(DESIGN) --density_only \
-	  --density_thr=$(THREADS) --run_dir=$(DENSITY_DIR) > $(FILL_STEPS)/density.log 2>&1 \
-	  || { tail -5 $(FILL_STEPS)/density.log; exit 1; }
-	$(PYTHON) flow/scripts/density_markers.py $(DENSITY_DIR)
+	  --density_thr=$(THREADS) --run_dir=$(DENSITY_DIR) > $(FILL_STEPS)/density.log 2>&1 || true
+	$(PYTHON) flow/scripts/density_markers.py $(DENSITY_DIR) > $(FILL_STEPS)/density.txt; \
+	  status=$$?; cat $(FILL_STEPS)/density.txt; test $$status -le 1
 
 gds: final
 

@@ -1,4 +1,4 @@
-"""Markers of the kit's density deck: python density_markers.py RUN_DIR; exits 1 on any marker."""
+"""Markers of the kit's density deck: python density_markers.py RUN_DIR; exits 1 on any marker, 2 without a report."""
 
 import glob
 import sys
@@ -9,7 +9,7 @@ def main():
     reports = glob.glob(f"{sys.argv[1]}/**/*.lyrdb", recursive=True)
     if not reports:
         print(f"DENSITY FAIL: no report in {sys.argv[1]}")
-        return 1
+        return 2
     counts = {}
     for report in reports:
         root = ElementTree.parse(report).getroot()

@@ -20,18 +20,18 @@ source.layout.top_cell.each_inst do |instance|
 end
 
 # Blocks of 4 um where the room is wide, then strips along the preferred direction, since they
-# fit the gaps between wires best, then shorter ones and squares in what is left, twice. Each
+# fit the gaps between wires best, then shorter ones and squares in what is left, three times. Each
 # piece is placed from its own origin and moved onto the 5 nm grid afterwards, so it keeps
-# 0.43 um from the wiring, 5 nm over the rule.
+# 0.425 um from the wiring, 5 nm over the rule, and may lose 2.5 nm of it in the move.
 spacing = 0.42
-gap = 0.43
+gap = 0.425
 [[10, "Metal2", true], [30, "Metal3", false], [50, "Metal4", true], [67, "Metal5", false]].each do |layer, name, vertical|
   metal = input(layer, 0) + input(layer, 22)
   thin = metal.with_density(0.0..0.30, tile_size(800.0), tile_step(400.0))
   room = (thin & inside) - srams - trans.sized(1.0) - input(layer, 23) - metal.sized(gap)
-  [[4.0, 4.0], [1.0, 4.0], [1.0, 2.0], [1.0, 1.0], [1.0, 1.0]].each do |across, length|
+  [[4.0, 4.0], [1.0, 4.0], [1.0, 3.0], [1.0, 2.0], [1.0, 1.5], [1.0, 1.0], [1.0, 1.0], [1.0, 1.0]].each do |across, length|
     width, height = vertical ? [across, length] : [length, across]
-    shape = fill_pattern("#{name}_fill_#{across.to_i}x#{length.to_i}").shape(layer, 22, box(0.0, 0.0, width, height))
+    shape = fill_pattern("#{name}_fill_#{(across * 10).to_i}x#{(length * 10).to_i}").shape(layer, 22, box(0.0, 0.0, width, height))
     room = room.fill_with_left(shape, hstep(width + spacing), vstep(height + spacing), multi_origin)
   end
   log("#{name}: #{thin.data.count} thin windows")
