@@ -5,8 +5,10 @@ set limit_pct 8.0
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# repair_timing names every cell it adds for hold hold<N>. Delay cells under any other name
-# are counted apart, since only a script of ours would have put them there.
+# repair_timing names every cell it adds for hold hold<N>, and our scripts name theirs
+# sram_hold<N> (SRAM inputs), input_hold<N> and output_hold<N> (pins in the test modes) and
+# tx_clk_delay<N> (the forwarded clock's match to the output chains). All of them count. Delay
+# cells under any other name are counted apart.
 set cell_area 0.0
 set cell_count 0
 set hold_area 0.0
@@ -24,7 +26,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
 
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold|sram_hold|input_hold|output_hold|tx_clk_delay)[0-9]+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     dict incr hold_masters [$master getName]

@@ -10,34 +10,41 @@ memory BIST.
 
 ![Routed chip with seal ring](runs/img/layout.png)
 
-**The design is not signed off.** The first full pass reached a routed, filled and sealed GDS,
-and sign-off lists what is still open (`signoff/pending`, `runs/first_full_pass.rst`). The RTL is
-frozen.
+**The design is not signed off.** The release run of the second pass rebuilt the chip from a clean
+checkout to a routed, filled and sealed GDS with `make signoff`. Sign-off's DRC (with density),
+LVS, antenna, IR, crossings, equivalence and gate-level checks are clean. Sign-off failed on two
+small misses that now stand in `signoff/pending` (spi_miso and irq 0.19 ns short of the tester's
+hold at the fast corner in shift, and 1.03 ns slew against 1.0 on two BIST enable pins), and the
+core clock skew of the project's own script counts the output clock divider, which sits on the
+trunk root by design (`runs/second_pass.rst`). The RTL is frozen.
 
 ## Targets and results
 
-All figures come from the run named beside them; the run records are in `runs/`.
+All figures come from the run named beside them; the run records are in `runs/`. "Release" is
+the `make signoff` run of the second pass.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, `bytes_per_cycle` of the workload | 1.0 | 1.0 | first full pass (sign-off bench) |
-| setup, `func`, slow corner, extracted | 0 ns | +0.446 ns | first full pass |
-| hold, `func`, slow and fast | 0 ns | -0.335 ns (SRAM port A pins), open | first full pass |
-| hold, `shift` | 0 ns | -1.772 ns (link inputs), open | first full pass |
-| core clock insertion from the pad | 3.5 ns | 2.64 ns (sign-off), 2.49 ns (own script, latest sink) | first full pass |
-| skew per domain | 0.6 ns | core 1.81 ns with the divider, about 0.6 without; rxa 0.44, rxb 0.44, out 0.04 | first full pass (`make report-clocks`) |
-| skew per shift group | 0.6 ns | within 0.6 ns in every group | first full pass (`make report-clocks`) |
-| hold buffers | 8% of cell area | 1.12% | first full pass (`make report-hold`) |
-| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.42%, VSS 0.20% at 18.6 mW | first full pass (`make report-shift-ir`) |
-| static drop, functional workload, per rail | 1.6% at its own power | 0.37% (4.4 mV) at 93.3 mW | first full pass (sign-off `ir`) |
-| scan chains | 8, within 5% of the mean | 8 chains of 717 to 742 registers, 1.8% | history depth and groups; flush in the first full pass |
-| latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | first full pass (`make latency`, netlist) |
-| router violations | 0 | 0 | first full pass |
-| LVS | clean | clean | first full pass |
-| gate-level bench, equivalence, crossings | pass | pass on the final netlist | first full pass |
-| DRC with fill | clean | fill density and NW.b1 open | first full pass |
-| mutants | 85% and 70% | 96.7% and 95% | first full pass |
-| coverage | 90% lines and branches | 99.7% and 98.9% | first full pass |
+| throughput, `bytes_per_cycle` of the workload | 1.0 | 1.0 | release (sign-off bench) |
+| setup, every mode, slow corner, extracted | 0 ns | +0.118 ns (`func`, irq pin), +7.29 (`shift`), +16.05 (`capture`) | release |
+| hold, `func` and `bist`, slow and fast | 0 ns | +0.191 and +0.038 ns | release |
+| hold, `capture`, slow and fast | 0 ns | +0.163 and +0.021 ns | release |
+| hold, `shift`, slow and fast | 0 ns | +0.191 ns; -0.193 ns at the fast corner on spi_miso and irq, open | release |
+| slew, capacitance, fanout | the kit's limits | 1.03 ns against 1.0 on two BIST enable pins, open | release |
+| core clock insertion from the pad | 3.5 ns | 2.62 ns (sign-off) | release |
+| skew per domain | 0.6 ns | core 1.77 ns with the divider, open; about 0.6 without | release (`make report-clocks`) |
+| skew per shift group | 0.6 ns | within 0.6 ns in every group | release (`make report-clocks`) |
+| hold buffers | 8% of cell area | 4.30% (1,595 cells) | release database, corrected script |
+| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.40%, VSS 0.16% at 18.9 mW | release (`make report-shift-ir`) |
+| static drop, functional workload, per rail | 1.6% at its own power | 0.41% (4.9 mV) at 94.0 mW | release (sign-off `ir`) |
+| scan chains | 8, within 5% of the mean | 8 chains of 717 to 742 registers, 1.8%; flush passes | history depth and groups; release (`make scan-flush`) |
+| latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | release (`make latency`, netlist) |
+| memory BIST on the netlist, links active | all nine SRAMs | pass, and fail when inverted | release (`make netlist-bist`) |
+| router violations | 0 | 0 | release |
+| DRC with fill and density, LVS | clean | clean | release |
+| gate-level bench, equivalence, crossings, antennas | pass | pass on the final netlist | release |
+| mutants | 85% and 70% | 96.7% and 95% | release |
+| coverage | 90% lines and branches | 99.7% and 98.9% | release |
 
 ## Repository
 
@@ -69,13 +76,13 @@ SG13G2 kit in `$PDK_ROOT`. No file of the kit is copied into the repository.
 | `make checks` | the project's own checks on the latest database |
 | `make signoff` | the whole rebuild from a clean checkout, hand-off views, `signoff run` and `make checks` |
 
-`make handoff` wrote the views of the first full pass in 2 minutes on 4 threads. Its SPEF comes
-from the flow's one set of extraction rules at every corner, and each Liberty view from a session
-with that corner's libraries alone.
+`make handoff` writes its SPEF from the flow's one set of extraction rules at every corner, and
+each Liberty view from a session with that corner's libraries alone.
 
-The first full pass took 62 minutes for `make flow` on 6 threads and 32 minutes for the sign-off
-run on 8 threads. `make signoff` as one command has not been timed end to end yet; it runs the
-same steps.
+The release run, `make signoff THREADS=8` in a clean clone, took 132 minutes on a machine
+of 15 cores that ran other jobs beside it: 83 minutes for `make flow` (46 of them in detailed
+routing with its antenna rounds), 1 minute for `make handoff`, 40 minutes for `signoff run`
+and 8 minutes for `make checks`. It ended with status 1, since sign-off failed.
 
 ## RTL freeze
 
