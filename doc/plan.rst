@@ -479,8 +479,8 @@ so the framer's 5.0 ns setup and 1.0 ns hold are met with the clock centred in t
 Pins in the test modes. The tester holds its output strobe for 8% of the test period, which is 4 ns
 in capture and in each group's shift cycle, and at the fast corner an output register reaches its
 pad about 2.8 ns after the ``clk_core`` edge. So each output pad is driven through a short chain of
-delay cells (about six at 0.3 ns each at the fast corner), and ``tx_clk`` takes one cell more than
-the longest link chain, so that clock and data still arrive together at the framer. In shift the
+delay cells (up to ten of about 0.3 ns each at the fast corner), and ``tx_clk`` takes one cell more
+than the longest link chain, so that clock and data still arrive together at the framer. In shift the
 asynchronous inputs reach their synchronizers through delay cells for the same reason. The tester's
 timing is given in the interface document, under the test procedure.
 

@@ -93,4 +93,109 @@ blocks were added. The version with blocks was not checked on its own before the
 Release run
 -----------
 
-RELEASE_RESULTS
+``make signoff THREADS=8`` in a clean clone at the commit that carries the fixes above took 132
+minutes: 83 for ``make flow`` (46 of them in detailed routing and its antenna rounds), 1 for
+``make handoff``, 40 for ``signoff run`` and 8 for ``make checks``. Other jobs ran beside it on
+the 15 cores. Three commits made after the clone (the capacitance margin of the global-route
+repair, and the metal fill script and fill target) were pulled into it before its flow reached
+the stages they change, so every stage ran on the files of commit ``91400fb``.
+
+Sign-off gave SIGNOFF FAIL with 27 checks passed, among them drc (with density), lvs, antenna,
+parasitics, clocks, crossings, equiv, gatesim, power, ir, rtl, coverage and mutants. The DRC is
+clean: the 3 um halo removed every NW.b1 marker and the snapped fill every grid marker, and the
+flow's density deck printed ``DENSITY PASS: no marker in 1 report(s)``. Two checks failed::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.g_link[0].u_buffer.u_ram.u_macro/A_BIST_EN
+      1.03 ns (at most 1), u_core.g_link[0].u_buffer.u_ram.u_macro/B_BIST_EN 1.03 ns (at most 1)
+    fail output_hold/shift/fast_1p32V_m40C: -0.193 ns (at least 0), u_core.u_spi.spi_miso$_DFF_PN0_/Q
+      to spi_miso; 2 of 18 endpoints miss, by 0.2252 ns in all
+
+The second is the tester's 4 ns hold on spi_miso and irq in their groups' shift cycle, which the
+test-mode step met with 0.5 ns in hand on the placement estimate. Both now stand in
+``signoff/pending`` with these figures. ``routing:top_layer`` stays open as a limit that misstates
+the requirement for a padded die. The ``record`` check wrote ``runs/signoff.csv`` and compared
+nothing. A later ``signoff run --only electrical,slack`` on the same database with the new rows
+read both as open (``SIGNOFF PARTIAL``, slack and electrical open). Every item that failed in the
+release run is now listed, but a whole run with these rows was not made.
+
+Worst path of each mode (ns, slow and fast corner)::
+
+    mode     corner setup   worst setup path                               hold    worst hold path
+    func     slow  +0.118   irq register to irq (13 ns bound)               +0.191  selector update_sum to a history total
+    func     fast  +1.522   tx_link1[3] against tx_clk                      +0.038  the same
+    shift    slow  +7.286   spi_mosi to its synchronizer                    +0.191  the same
+    shift    fast  +8.788   spi_mosi to its synchronizer                    -0.193  spi_miso register to spi_miso
+    capture  slow  +16.053  tx_link1[3]                                      +0.163  link 3 Gray pointer to its synchronizer
+    capture  fast  +23.882  tx_link1[3]                                      +0.021  the same
+    bist           as func
+
+The project's own checks (``make checks``) on the final database::
+
+    RESET X PASS: spi_miso, irq, tx_clk and tx_link0-3 known from cycle 200 to 500 after reset
+    LATENCY PASS: 5, 6, 5, 6 core cycles for positions 0 to 3 after chip, core and output resets
+    SCAN FLUSH PASS: 8 chains, groups 12.5 ns apart, 2370 shifts each
+    NETLIST BIST PASS: all nine SRAMs pass March C- with both planes in traffic, and fail it inverted
+    CLOCKS func FAIL: core skew 1.765 ns over 0.6
+    CLOCKS shift PASS: insertion within 3.5 ns of the clk_core pad and skew within 0.6 ns in every shift group
+    HOLD BUFFERS PASS: 0.66% of the cell area, limit 8.0%
+    VDD worst drop 4.81 mV (0.40% of 1.20 V), VSS worst drop 1.95 mV (0.16% of 1.20 V), 18.9 mW
+    SHIFT IR PASS: both rails within 1.6% at the shift workload's own power
+    BIST TIMING PASS: read and compare paths of all 9 collars are timed in bist mode
+
+The hold-buffer figure counted only the repair's ``hold<N>`` cells and listed the 1,348 delay cells
+of our own scripts apart. The script now counts the cells named by the SRAM hold step, the
+test-mode step and the forwarded-clock match as well, and on the same database it reads 4.30%
+(1,595 cells, 26,000 um2). That version was run on the release database alone; its failing branch
+is the one seen in the first pass and was not run again. The core skew counts the output clock
+divider on the trunk root, as in the first pass.
+
+.. list-table:: Before and after (first full pass, release run of the second pass)
+   :header-rows: 1
+
+   * - item
+     - first full pass
+     - release run
+   * - worst setup, ``func`` slow
+     - +0.446 ns
+     - +0.118 ns
+   * - worst hold, ``func`` and ``bist``
+     - -0.335 ns (31 SRAM port A pins)
+     - +0.038 ns
+   * - worst hold, ``shift``
+     - -1.772 ns (28 link inputs)
+     - -0.193 ns (spi_miso, irq)
+   * - output hold, ``capture``
+     - -1.559 ns
+     - met (worst capture hold +0.021 ns)
+   * - output setup, ``shift``
+     - -1.349 ns
+     - met (worst shift setup +7.286 ns)
+   * - electrical
+     - test_mode slew 5.78 ns, fanout 11
+     - two pins at 1.03 ns against 1.0
+   * - nets without parasitics
+     - 88
+     - 0
+   * - antenna nets
+     - 1
+     - 0
+   * - capture port skew
+     - 1.64 ns against 1.5
+     - met, divider listed as an offset
+   * - DRC markers
+     - fill density windows, GatPoly, 112 NW.b1
+     - 0
+   * - core skew (own script)
+     - 1.807 ns
+     - 1.765 ns
+   * - hold cells, share of cell area
+     - 1.12% (repair cells only)
+     - 4.30% (all hold cells)
+   * - power, functional IR drop
+     - 93.3 mW, 0.367%
+     - 94.0 mW, 0.407%
+
+Not done in this pass: an ECO on the routed database for the two remaining misses, and a third
+attempt at the divider skew. The two-corner sessions of the flow misjudge a forwarded clock at
+the fast corner, which is why tx_link is left out of their repair and the test modes are
+repaired one corner at a time.
