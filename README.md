@@ -4,7 +4,7 @@ Conduit-DPS is a dual-plane fabric selector for the line cards of a redundant SO
 cross-connect. It receives the same traffic from fabric planes A and B on eight 4-bit links at
 70 MHz, checks the BIP-8 of every STS-1 slot on both planes, picks the clean plane of each slot at
 frame boundaries, and sends four regenerated links to the card's framers. The chip is built in
-IHP SG13G2 with a 140 MHz core clock, nine SRAM macros and about 24,000 placed cells inside a
+IHP SG13G2 with a 140 MHz core clock, nine SRAM macros and about 25,000 placed cells inside a
 pad-limited ring of 73 pads (2,160 um square), with full scan in four staggered shift groups and
 memory BIST.
 
@@ -31,8 +31,8 @@ the `make signoff` run of the second pass.
 | hold, `capture`, slow and fast | 0 ns | +0.163 and +0.021 ns | release |
 | hold, `shift`, slow and fast | 0 ns | +0.191 ns; -0.193 ns at the fast corner on spi_miso and irq, open | release |
 | slew, capacitance, fanout | the kit's limits | 1.03 ns against 1.0 on two BIST enable pins, open | release |
-| core clock insertion from the pad | 3.5 ns | 2.62 ns (sign-off) | release |
-| skew per domain | 0.6 ns | core 1.77 ns with the divider, open; about 0.6 without | release (`make report-clocks`) |
+| core clock insertion from the pad | 3.5 ns | 2.62 ns (sign-off), 2.41 ns (own script, latest sink) | release |
+| skew per domain | 0.6 ns | core 1.77 ns from the divider on the trunk root to the latest sink, open; rxa 0.39, rxb 0.37, out 0.03 | release (`make report-clocks`) |
 | skew per shift group | 0.6 ns | within 0.6 ns in every group | release (`make report-clocks`) |
 | hold buffers | 8% of cell area | 4.30% (1,595 cells) | release database, corrected script |
 | static drop, shift workload, per rail | 1.6% at its own power | VDD 0.40%, VSS 0.16% at 18.9 mW | release (`make report-shift-ir`) |
@@ -82,7 +82,7 @@ each Liberty view from a session with that corner's libraries alone.
 The release run, `make signoff THREADS=8` in a clean clone, took 132 minutes on a machine
 of 15 cores that ran other jobs beside it: 83 minutes for `make flow` (46 of them in detailed
 routing with its antenna rounds), 1 minute for `make handoff`, 40 minutes for `signoff run`
-and 8 minutes for `make checks`. It ended with status 1, since sign-off failed.
+and 8 minutes for `make checks`. It ended with an error status, since sign-off failed.
 
 ## RTL freeze
 
