@@ -142,6 +142,15 @@ The project's own checks (``make checks``) on the final database::
     SHIFT IR PASS: both rails within 1.6% at the shift workload's own power
     BIST TIMING PASS: read and compare paths of all 9 collars are timed in bist mode
 
+The SRAM read clocks lead the registers that take their read data by 0.15 to 0.42 ns (link 0 to
+link 7 and the monitor SRAM: 0.148, 0.257, 0.244, 0.249, 0.211, 0.417, 0.353, 0.363 and 0.180 ns),
+against the planned 0.3 ns. This is measured by ``make report-clocks`` and has no limit of its own.
+
+.. image:: img/layout.png
+   :width: 600
+
+The layout picture is the release run's GDS, drawn by ``flow/scripts/layout_image.py``.
+
 The hold-buffer figure counted only the repair's ``hold<N>`` cells and listed the 1,348 delay cells
 of our own scripts apart. The script now counts the cells named by the SRAM hold step, the
 test-mode step and the forwarded-clock match as well, and on the same database it reads 4.30%
