@@ -62,8 +62,10 @@ place-report:
 # Hold in the test modes, one session for each corner and mode, on the database of the tree
 TEST_HOLD = $(BUILD)/objects/test_mode_hold.done
 TEST_HOLD_STEPS = fast:capture fast:shift slow:capture slow:shift
-# Routed and extracted, the group clocks reached the synchronizers 0.4 ns later than the estimate
+# Routed and extracted, the group clocks reached the synchronizers 0.4 ns later than the estimate,
+# while the output chains came within 0.05 ns of sign-off
 TEST_HOLD_MARGIN = 0.5
+TEST_HOLD_OUTPUT_MARGIN = 0.15
 
 cts:
 	$(ORFS) cts
@@ -72,12 +74,39 @@ cts:
 $(TEST_HOLD): $(RESULTS)/4_1_cts.odb flow/scripts/test_mode_hold.tcl flow/sdc/shift.sdc flow/sdc/capture.sdc
 	for step in $(TEST_HOLD_STEPS); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/test_mode_hold.tcl CORNERS=$${step%%:*} TEST_MODE=$${step##*:} \
-	    TEST_HOLD_MARGIN=$(TEST_HOLD_MARGIN) RUN_LOG_NAME_STEM=4_2_test_hold_$${step%%:*}_$${step##*:} > /dev/null || exit 1; \
+	    TEST_HOLD_MARGIN=$(TEST_HOLD_MARGIN) TEST_HOLD_OUTPUT_MARGIN=$(TEST_HOLD_OUTPUT_MARGIN) RUN_LOG_NAME_STEM=4_2_test_hold_$${step%%:*}_$${step##*:} > /dev/null || exit 1; \
 	done
 	touch $@
 
 route: cts
 	$(ORFS) route
+	$(MAKE) --no-print-directory $(ECO_HOLD)
+
+# Output hold in the test modes once more on the routed database, with extracted parasitics, one
+# session for each mode at the fast corner. Ports short of the margin get delay cells in front of
+# their pads by an ECO with incremental routing, and the scans run again for the record.
+ECO_HOLD = $(BUILD)/objects/eco_hold.done
+ECO_HOLD_MARGIN = 0.1
+ECO_MODES = shift capture
+ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+eco_pins = $(BUILD)/objects/eco_hold_$(1)_$(2).pins
+
+$(ECO_HOLD): $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold_scan.tcl flow/scripts/eco_hold_apply.tcl \
+  flow/sdc/shift.sdc flow/sdc/capture.sdc
+	for mode in $(ECO_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=fast TEST_MODE=$$mode \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_PINS=$(call eco_pins,before,$$mode) \
+	    RUN_LOG_NAME_STEM=5_4_eco_scan_$$mode > /dev/null || exit 1; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_apply.tcl CORNERS=fast \
+	  ECO_PINS="$(foreach mode,$(ECO_MODES),$(call eco_pins,before,$(mode)))" RUN_LOG_NAME_STEM=5_5_eco_apply > /dev/null
+	for mode in $(ECO_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=fast TEST_MODE=$$mode \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_PINS=$(call eco_pins,after,$$mode) \
+	    RUN_LOG_NAME_STEM=5_6_eco_check_$$mode > /dev/null || exit 1; \
+	done
+	grep -h "FLW-099[1-5]" $(BUILD)/logs/5_4_eco_scan_*.log $(BUILD)/logs/5_5_eco_apply.log $(BUILD)/logs/5_6_eco_check_*.log
+	touch $@
 
 # The kit's seal ring goes in with the GDS merge. Activ and GatPoly fill in tiles go outside every
 # cell, the kit's metal fill follows, and our own finer metal fill tops up the 800 um windows that
@@ -96,7 +125,7 @@ $(SEAL_RING): flow/config.mk
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$(word 3,$(DIE_AREA)) \
 	  -rd height=$(word 4,$(DIE_AREA)) -rd output=$@ > $(@D)/sealring.log 2>&1
 
-final: $(SEAL_RING) cts
+final: $(SEAL_RING) route
 	$(ORFS) finish SEAL_GDS=$(SEAL_RING)
 	DATABASE=$(RESULTS)/6_final.odb OUTPUT=$(RESULTS)/6_final.odb \
 	  $(OPENROAD) -exit -no_init flow/scripts/unique_names.tcl > $(BUILD)/logs/6_names.log 2>&1

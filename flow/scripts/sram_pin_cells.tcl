@@ -1,7 +1,8 @@
 # Cells that serve SRAM pins go beside them: each read data bit with its test bypass cells and its
-# register, and the clock gate of each SRAM clock. The read path has about 0.8 ns after the
-# macro's clock-to-DOUT, and placement had left some of these registers behind the macro or across
-# a channel. A clock gate left there reached its routed macro 0.8 ns after the balanced tree.
+# register, the clock gate of each SRAM clock and the collar's BIST enable register. The read path
+# has about 0.8 ns after the macro's clock-to-DOUT, and placement had left some of these registers
+# behind the macro or across a channel. A clock gate left there reached its routed macro 0.8 ns
+# after the balanced tree.
 
 set block [ord::get_db_block]
 
@@ -97,4 +98,33 @@ foreach gate [$block getInsts] {
     [expr {$y + $dy * $distance - ($dy < 0 ? [$master getHeight] : 0)}]
   incr placed
 }
-utl::info FLW 976 "$placed read path cells and SRAM clock gates placed beside their pins."
+# Each collar's BIST enable register, beside the middle of its macro's BIST_EN pins. Its net is
+# held by case analysis in functional mode, and from across a channel it missed the slew limit.
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  set register NULL
+  foreach iterm [$macro getITerms] {
+    if {![string match {[AB]_BIST_EN} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend pins $iterm
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] isSequential]} {
+        set register [$other getInst]
+      }
+    }
+  }
+  if {$register eq "NULL" || [$register isFixed]} {
+    continue
+  }
+  lassign [outward $macro [lindex $pins 0]] x y dx dy
+  set master [$register getMaster]
+  set distance [ord::microns_to_dbu 4.0]
+  $register setLocation [expr {$x + $dx * $distance - ($dx < 0 ? [$master getWidth] : 0)}] \
+    [expr {$y + $dy * $distance - ($dy < 0 ? [$master getHeight] : 0)}]
+  incr placed
+}
+utl::info FLW 976 "$placed read path cells, SRAM clock gates and BIST enable registers placed beside their pins."

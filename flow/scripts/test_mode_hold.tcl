@@ -8,6 +8,12 @@
 # generated clock mixes their latencies. Delay cells go in front of each short output pad and each
 # short register behind an input, one cell per pin and round.
 #
+# The margins come from the routed figures. Routed group clocks reach the input synchronizers up
+# to 0.4 ns later than the placement estimate, so inputs keep 0.5 ns. On the outputs the estimate
+# came within 0.05 ns of sign-off, and every cell there also counts against the functional bound
+# at the slow corner, so outputs keep 0.15 ns. The cells are marked dont_touch, since the repairs
+# at global route took three of them out of each SPI output chain to gain functional setup.
+#
 # tx_link is timed against tx_clk in functional mode with about 0.4 ns of setup slack and 5.7 ns
 # of hold slack, so tx_clk then gets one delay cell more than the longest chain on a link output.
 # Data and forwarded clock move together, and the clock edge moves a little toward the middle of
@@ -24,6 +30,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set hold_cell sg13g2_dlygate4sd3_1
 set margin $::env(TEST_HOLD_MARGIN)
+set output_margin $::env(TEST_HOLD_OUTPUT_MARGIN)
 
 # The input pin of the pad that drives an output port. The port's net also reaches the bond pad.
 proc pad_input {port_name} {
@@ -39,15 +46,18 @@ proc pad_input {port_name} {
 
 # Load pins to delay: the pad of each short output, and each short register behind an input.
 # The path ends are read out before any cell goes in.
-proc short_pins {margin} {
+proc short_pins {margin output_margin} {
   set found {}
-  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
-      -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max [expr {max($margin, $output_margin)}] \
+      -group_path_count 100000 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
+    set slack [get_property $path slack]
     if {[sta::Pin_is_top_level_port $end]} {
-      lappend found [list output [get_full_name $end]]
-    } elseif {[sta::Pin_is_top_level_port $start]} {
+      if {$slack < $output_margin} {
+        lappend found [list output [get_full_name $end]]
+      }
+    } elseif {[sta::Pin_is_top_level_port $start] && $slack < $margin} {
       lappend found [list input $end]
     }
   }
@@ -56,7 +66,7 @@ proc short_pins {margin} {
 
 set inserted 0
 for {set round 0} {$round < 12} {incr round} {
-  set short [short_pins $margin]
+  set short [short_pins $margin $output_margin]
   if {![llength $short]} {
     break
   }
@@ -73,7 +83,7 @@ for {set round 0} {$round < 12} {incr round} {
   }
   estimate_parasitics -placement
 }
-set left [short_pins 0.0]
+set left [short_pins 0.0 0.0]
 utl::info FLW 981 "$::env(TEST_MODE) at $::env(CORNERS): $inserted delay cells in $round rounds,\
   [llength $left] pins still short of hold."
 
@@ -109,6 +119,14 @@ while {$longest && [chain_length $clock_pin] < $longest + 1} {
   incr added
 }
 utl::info FLW 982 "tx_clk: $added delay cells, [chain_length $clock_pin] in front of its pad."
+
+# Later repairs work on the functional constraints alone and would take these cells out again
+foreach inst [$block getInsts] {
+  if {[string match {output_hold*} [$inst getName]] || [string match {input_hold*} [$inst getName]] ||
+      [string match {tx_clk_delay*} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 detailed_placement
 check_placement -verbose

@@ -59,10 +59,13 @@ set_max_delay -ignore_clock_latency 7.14 -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # SPI data and the interrupt are sampled by a host that is slow against the core clock.
-# Bound the register-to-pad path to 13 ns and drop the hold check. The bound leaves room for the
-# delay cells that hold these pins for the tester's 4 ns in the test modes.
+# Bound the register-to-pad path to two core cycles and drop the hold check. MISO then changes at
+# most 7 core cycles after a rising SCLK edge, one cycle before the next rising edge at the fastest
+# SCLK. The same path must hold for the tester's 4 ns after its test clock edge at the fast corner,
+# and its cells are 2.9 times slower at the slow corner, so a bound below about 13.6 ns leaves no
+# room for both.
 set async_outputs [get_ports {spi_miso irq}]
-set_max_delay 13.0 -to $async_outputs
+set_max_delay 14.28 -to $async_outputs
 set_false_path -hold -to $async_outputs
 
 # The scan inputs share bit 0 of the link pads, so in functional use the first register of each

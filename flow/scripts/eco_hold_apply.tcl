@@ -1,0 +1,113 @@
+# Delay cells in front of the output pads that the scans found short of hold, on the routed
+# database: incremental global route, detailed route of the touched nets, fill cells again
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/route_layers.tcl
+
+set block [ord::get_db_block]
+set hold_cell sg13g2_dlygate4sd3_1
+
+# Cells per port: the most that any mode asked for
+set wanted [dict create]
+foreach list $::env(ECO_PINS) {
+  set file [open $list]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] == 3} {
+      lassign $line port cells
+      if {![dict exists $wanted $port] || [dict get $wanted $port] < $cells} {
+        dict set wanted $port $cells
+      }
+    }
+  }
+  close $file
+}
+if {[dict size $wanted] == 0} {
+  utl::info FLW 992 "No output short of hold: the routed database stands."
+  exit
+}
+
+# The pad's input pin and the cell that drives it
+proc pad_input {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] findITerm c2p] ne "NULL"} {
+      return [[$iterm getInst] findITerm c2p]
+    }
+  }
+  utl::error FLW 993 "No pad drives $port_name."
+}
+proc driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
+global_route -start_incremental
+
+# New cells go at the cell that drives the pad now, so the long wire to the pad keeps its driver
+set touched {}
+set inserted 0
+dict for {port cells} $wanted {
+  set pad_pin [pad_input $port]
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    set location [[driver $pad_pin] getLocation]
+    set pin [get_pins "[[$pad_pin getInst] getName]/c2p"]
+    insert_buffer -load_pins $pin -buffer_cell $hold_cell -buffer_name eco_hold -net_name eco_hold_net \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    incr inserted
+  }
+  set new_driver [driver $pad_pin]
+  $new_driver setDoNotTouch 1
+  lappend touched [$pad_pin getNet]
+  utl::info FLW 994 "$port: $cells delay cells in front of its pad."
+}
+
+# Every net on a changed chain is routed again
+foreach inst [$block getInsts] {
+  if {[string match eco_hold* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+utl::info FLW 995 "$inserted delay cells on [dict size $wanted] outputs."
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,32 @@
+# Output hold in one test mode at one corner on the routed database, with extracted parasitics.
+# Writes each output port that is short of the margin, with the delay cells that it needs.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+read_sdc $::env(FLOW_SDC_DIR)/$::env(TEST_MODE).sdc
+set_propagated_clock [all_clocks]
+
+# Extraction with the kit's rules, as for sign-off
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+
+# A delay cell adds about 0.24 ns at the fast corner; 0.22 keeps the count on the safe side
+set margin $::env(ECO_HOLD_MARGIN)
+set cell_delay 0.22
+set report [open $::env(ECO_PINS) w]
+set short 0
+foreach path [find_timing_paths -path_delay min -to [all_outputs] -slack_max $margin \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set port [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  set cells [expr {int(ceil(($margin - $slack) / $cell_delay))}]
+  puts $report "$port $cells [format %.3f $slack]"
+  utl::info FLW 990 [format "%s: hold slack %.3f ns in %s, %d delay cells" $port $slack $::env(TEST_MODE) $cells]
+  incr short
+}
+close $report
+
+set worst [lindex [find_timing_paths -path_delay min -to [all_outputs]] 0]
+utl::info FLW 991 [format "%s at %s: %d outputs short of %.2f ns, worst output hold slack %.3f ns" \
+  $::env(TEST_MODE) $::env(CORNERS) $short $margin [get_property $worst slack]]
