@@ -95,14 +95,14 @@ $(ECO_HOLD): $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold_scan.tcl flow/scr
   flow/sdc/shift.sdc flow/sdc/capture.sdc
 	for mode in $(ECO_MODES); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=fast TEST_MODE=$$mode \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_PINS=$(call eco_pins,before,$$mode) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_PINS=$(call eco_pins,before,$$mode) \
 	    RUN_LOG_NAME_STEM=5_4_eco_scan_$$mode > /dev/null || exit 1; \
 	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_apply.tcl CORNERS=fast \
 	  ECO_PINS="$(foreach mode,$(ECO_MODES),$(call eco_pins,before,$(mode)))" RUN_LOG_NAME_STEM=5_5_eco_apply > /dev/null
 	for mode in $(ECO_MODES); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=fast TEST_MODE=$$mode \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_PINS=$(call eco_pins,after,$$mode) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_PINS=$(call eco_pins,after,$$mode) \
 	    RUN_LOG_NAME_STEM=5_6_eco_check_$$mode > /dev/null || exit 1; \
 	done
 	grep -h "FLW-099[1-5]" $(BUILD)/logs/5_4_eco_scan_*.log $(BUILD)/logs/5_5_eco_apply.log $(BUILD)/logs/5_6_eco_check_*.log

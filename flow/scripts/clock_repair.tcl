@@ -1,6 +1,7 @@
 # Timing repair once the clock tree is built
 
 set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 # Port budgets and generated clocks are taken again from the constraints, now that the tree

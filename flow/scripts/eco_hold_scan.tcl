@@ -7,9 +7,20 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 read_sdc $::env(FLOW_SDC_DIR)/$::env(TEST_MODE).sdc
 set_propagated_clock [all_clocks]
 
-# Extraction with the kit's rules, as for sign-off
+# Extraction with the kit's rules and cut resistances. Annotated straight from the extractor, the
+# coupling capacitance is left out, and the pad wires then came out at a third of their load.
+# Sign-off takes the wires 12% lighter at the fast corner (and 12% heavier at the slow one), so
+# the SPEF's capacitance unit is scaled alike. With both, the hold slack at the SPI outputs came
+# out equal to sign-off's to the picosecond.
+dict for {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+set spef [file rootname $::env(ECO_PINS)].spef
+write_spef $spef
+exec sed -i "s/^\\*C_UNIT 1 PF/*C_UNIT $::env(ECO_CAP_SCALE) PF/" $spef
+read_spef $spef
 
 # A delay cell adds about 0.24 ns at the fast corner; 0.22 keeps the count on the safe side
 set margin $::env(ECO_HOLD_MARGIN)

@@ -1,5 +1,7 @@
 # Global routing layers and capacity
 
+source $::env(FLOW_SCRIPTS)/corner_rc.tcl
+
 # Clock nets above the leaves stay on Metal4 and Metal5, like the trunk
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 

@@ -24,6 +24,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 read_sdc $::env(FLOW_SDC_DIR)/$::env(TEST_MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/corner_rc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
