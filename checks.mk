@@ -20,6 +20,12 @@ SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM
 TYP_LIBERTY  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach sram,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 
+FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach sram,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# Sign-off's own output: its extracted parasitics serve the reports that need routed figures
+SIGNOFF_DIR ?= $(CURDIR)/build/signoff/conduit_dps
+
 CHECK_RTL = $(addprefix $(RTL_DIR)/,$(notdir $(shell $(PYTHON) -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CURDIR)/design.json)))
 
@@ -55,9 +61,10 @@ VERILATOR_FLAGS = --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -DFU
 VERILATOR_MODELS = $(CELL_MODELS) tests/scan_flush/sg13g2_clock_gates.v $(SRAM_MODELS)
 
 .PHONY: checks simulation-netlist reset-x scan-flush netlist-bist latency report-clocks report-hold report-shift-ir \
-  report-bist-timing
+  report-bist-timing report-held-nets
 
-checks: reset-x latency scan-flush netlist-bist report-clocks report-hold report-shift-ir report-bist-timing
+checks: reset-x latency scan-flush netlist-bist report-clocks report-hold report-shift-ir report-bist-timing \
+  report-held-nets
 
 # Reset X in four-state Icarus. Icarus cannot index the selector's two-dimensional packed arrays
 # with a variable, so the RTL is read through yosys-slang and simulated as elaborated.
@@ -179,3 +186,18 @@ report-bist-timing:
 	  > $(call report_dir,$(ODB_PLACED))/bist_timing.log 2>&1; status=$$?; \
 	  grep -E "^(clocks|no clock|collar|u_core\.[^ ]+ +[AB]_CLK|BIST TIMING)" $(call report_dir,$(ODB_PLACED))/bist_timing.log; \
 	  $(call stopped,$(call report_dir,$(ODB_PLACED))/bist_timing.log,BIST TIMING)
+
+# Slew, capacitance and fanout of the nets held by case analysis, at each corner on sign-off's
+# parasitics. A held pin gets no capacitance or fanout check in timing sign-off.
+
+report-held-nets:
+	@test -f "$(ODB_CTS)" || { echo "HELD NETS FAIL: no routed database (ODB=...)"; exit 1; }
+	mkdir -p $(call report_dir,$(ODB_CTS))
+	status=0; for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  case $$corner in slow*) libs="$(SLOW_LIBERTY)";; fast*) libs="$(FAST_LIBERTY)";; *) libs="$(TYP_LIBERTY)";; esac; \
+	  CORNER=$$corner LIBERTY="$$libs" ODB=$(ODB_CTS) SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef SDC_DIR=$(CURDIR)/flow/sdc \
+	    $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/report_held_nets.tcl \
+	    > $(call report_dir,$(ODB_CTS))/held_nets_$$corner.log 2>&1 || status=1; \
+	  grep -h "^HELD NETS" $(call report_dir,$(ODB_CTS))/held_nets_$$corner.log \
+	    || { echo "HELD NETS FAIL: the $$corner session stopped, see $(call report_dir,$(ODB_CTS))/held_nets_$$corner.log"; status=1; }; \
+	done; exit $$status
