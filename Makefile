@@ -105,7 +105,10 @@ $(ECO_HOLD): $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold_scan.tcl flow/scr
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_PINS=$(call eco_pins,after,$$mode) \
 	    RUN_LOG_NAME_STEM=5_6_eco_check_$$mode > /dev/null || exit 1; \
 	done
-	grep -h "FLW-099[1-5]" $(BUILD)/logs/5_4_eco_scan_*.log $(BUILD)/logs/5_5_eco_apply.log $(BUILD)/logs/5_6_eco_check_*.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=slow TEST_MODE=func \
+	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=1.12 ECO_PINS=$(call eco_pins,after,func) \
+	  RUN_LOG_NAME_STEM=5_6_eco_check_func > /dev/null
+	grep -h "FLW-099[1-6]" $(BUILD)/logs/5_4_eco_scan_*.log $(BUILD)/logs/5_5_eco_apply.log $(BUILD)/logs/5_6_eco_check_*.log
 	touch $@
 
 # The kit's seal ring goes in with the GDS merge. Activ and GatPoly fill in tiles go outside every

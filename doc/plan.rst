@@ -484,6 +484,15 @@ than the longest link chain, so that clock and data still arrive together at the
 asynchronous inputs reach their synchronizers through delay cells for the same reason. The tester's
 timing is given in the interface document, under the test procedure.
 
+The same chains bound the functional timing of ``spi_miso`` and ``irq``. Their path must take at
+least 4.5 ns from the test clock edge at the fast corner, and every cell on it, the pad included,
+is 2.5 to 3 times slower at the slow corner, so the path takes about 13 ns there. The functional
+bound on these two pins is therefore two core cycles (14.28 ns), which leaves room at both corners
+and keeps MISO within the 3 to 7 core cycles after a rising SCLK edge that the interface states.
+The flow keeps 0.15 ns over the tester's hold on the placement estimate and marks the chains
+dont_touch, and an ECO on the routed database adds cells where the extracted figure is short of
+0.1 ns.
+
 Clock tree. The core clock runs from the corner pad as a planned trunk to a root near the core
 centre, where the four group clock gates, the divider and the phase counter sit, and balanced
 branches go to the four quadrants. Insertion delay is at most 3.5 ns from the pad at the slow

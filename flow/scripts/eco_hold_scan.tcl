@@ -22,6 +22,17 @@ write_spef $spef
 exec sed -i "s/^\\*C_UNIT 1 PF/*C_UNIT $::env(ECO_CAP_SCALE) PF/" $spef
 read_spef $spef
 
+# In functional mode at the slow corner the scan only reports the setup slack that the chains
+# leave at the output bounds
+if {$::env(TEST_MODE) eq "func"} {
+  foreach path [find_timing_paths -path_delay max -to [get_ports {spi_miso irq}] -endpoint_path_count 1 \
+      -group_path_count 10] {
+    utl::info FLW 996 [format "%s: setup slack %.3f ns in func at %s" \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack] $::env(CORNERS)]
+  }
+  exit
+}
+
 # A delay cell adds about 0.24 ns at the fast corner; 0.22 keeps the count on the safe side
 set margin $::env(ECO_HOLD_MARGIN)
 set cell_delay 0.22
