@@ -144,10 +144,13 @@ function-check:
 
 test: function-check ci-place
 
-# Hand-off views of the final layout: GDS, LEF, Liberty and SPEF per corner, netlist and SDC
-HANDOFF_DIR = $(BUILD)/handoff
-PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+# Hand-off views of the final layout: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode,
+# pin list and scan chains, each written from the final database
+HANDOFF_DIR   = $(BUILD)/handoff
+HANDOFF_LOGS  = $(BUILD)/logs/handoff
+HANDOFF_MODES = func shift capture bist
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LIB_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 HANDOFF_SRAMS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 liberty_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach sram,$(HANDOFF_SRAMS),$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
@@ -156,19 +159,29 @@ liberty_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DI
 liberty_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach sram,$(HANDOFF_SRAMS),$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
 
+# A session's log is shown and the target stops when the session fails or warns
+problems = grep $(1) -iE "^\[?(warning|error)" $(2)
+run_logged = $(1) > $(2) 2>&1 && ! $(call problems,-q,$(2)) \
+  || { $(call problems,-m5,$(2)) || tail -3 $(2); echo "HANDOFF FAIL: see $(2)"; exit 1; }
+
 .PHONY: handoff
 
 handoff:
-	mkdir -p $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_DIR)/conduit_dps*
 	for corner in slow typ fast; do \
 	  case $$corner in slow) libs="$(liberty_slow)";; typ) libs="$(liberty_typ)";; fast) libs="$(liberty_fast)";; esac; \
-	  CORNER=$$corner LIBERTY="$$libs" DATABASE=$(RESULTS)/6_final.odb SDC=$(CURDIR)/flow/sdc/func.sdc \
+	  $(call run_logged,CORNER=$$corner LIBERTY="$$libs" DATABASE=$(RESULTS)/6_final.odb SDC=$(CURDIR)/flow/sdc/func.sdc \
 	    HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	    || { tail -5 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/handoff.tcl,$(HANDOFF_LOGS)/$$corner.log); \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  $(call run_logged,MODE=$$mode LIBERTY="$(liberty_typ)" DATABASE=$(RESULTS)/6_final.odb SDC_DIR=$(CURDIR)/flow/sdc \
+	    HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/handoff_sdc.tcl,$(HANDOFF_LOGS)/$$mode.log); \
 	done
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/conduit_dps.gds
-	cp flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/capture.sdc flow/sdc/bist.sdc $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory pin-list PIN_LIST=$(HANDOFF_DIR)/conduit_dps.pins.csv
+	$(MAKE) --no-print-directory scan-chains CHAIN_LIST=$(HANDOFF_DIR)/conduit_dps.chains
 
 # The whole rebuild: synthesis to GDS and the hand-off views, then sign-off and the project's own
 # checks on the final database. Both halves run to the end, and the target fails if either failed.
