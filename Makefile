@@ -145,7 +145,8 @@ function-check:
 test: function-check ci-place
 
 # Hand-off views of the final layout: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode,
-# pin list and scan chains, each written from the final database
+# pin list and scan chains. Every view is written from the final database, read back, and listed
+# with its checksum in the manifest.
 HANDOFF_DIR   = $(BUILD)/handoff
 HANDOFF_LOGS  = $(BUILD)/logs/handoff
 HANDOFF_MODES = func shift capture bist
@@ -164,7 +165,7 @@ problems = grep $(1) -iE "^\[?(warning|error)" $(2)
 run_logged = $(1) > $(2) 2>&1 && ! $(call problems,-q,$(2)) \
   || { $(call problems,-m5,$(2)) || tail -3 $(2); echo "HANDOFF FAIL: see $(2)"; exit 1; }
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 handoff:
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
@@ -182,6 +183,29 @@ handoff:
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/conduit_dps.gds
 	$(MAKE) --no-print-directory pin-list PIN_LIST=$(HANDOFF_DIR)/conduit_dps.pins.csv
 	$(MAKE) --no-print-directory scan-chains CHAIN_LIST=$(HANDOFF_DIR)/conduit_dps.chains
+	$(MAKE) --no-print-directory handoff-check
+
+# Each view read back as its user reads it: the LEF and the models in OpenROAD with their pins
+# compared, the netlist in OpenSTA with each corner's SPEF and each mode's SDC
+handoff-check:
+	mkdir -p $(HANDOFF_LOGS)
+	$(call run_logged,HANDOFF_DIR=$(HANDOFF_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  $(OPENROAD) -exit -no_init flow/scripts/handoff_abstract_check.tcl,$(HANDOFF_LOGS)/check_abstract.log)
+	grep -E "^(LEF|slow|typ|fast)" $(HANDOFF_LOGS)/check_abstract.log
+	for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(liberty_slow)";; typ) libs="$(liberty_typ)";; fast) libs="$(liberty_fast)";; esac; \
+	  $(call run_logged,CORNER=$$corner LIBERTY="$$libs" HANDOFF_DIR=$(HANDOFF_DIR) \
+	    sta -no_init -no_splash -exit -threads $(THREADS) flow/scripts/handoff_netlist_check.tcl,$(HANDOFF_LOGS)/check_$$corner.log); \
+	  grep -q "^READBACK END" $(HANDOFF_LOGS)/check_$$corner.log || { echo "HANDOFF FAIL: see $(HANDOFF_LOGS)/check_$$corner.log"; exit 1; }; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  $(call run_logged,MODE=$$mode LIBERTY="$(liberty_typ)" HANDOFF_DIR=$(HANDOFF_DIR) \
+	    sta -no_init -no_splash -exit -threads $(THREADS) flow/scripts/handoff_netlist_check.tcl,$(HANDOFF_LOGS)/check_$$mode.log); \
+	  grep -q "^READBACK END" $(HANDOFF_LOGS)/check_$$mode.log || { echo "HANDOFF FAIL: see $(HANDOFF_LOGS)/check_$$mode.log"; exit 1; }; \
+	  echo "$$mode $$(grep '^clocks:' $(HANDOFF_LOGS)/check_$$mode.log)"; \
+	done
+	$(PYTHON) flow/scripts/handoff_manifest.py $(HANDOFF_DIR) --database $(RESULTS)/6_final.odb \
+	  --commit "$$(git describe --always --dirty 2>/dev/null)"
 
 # The whole rebuild: synthesis to GDS and the hand-off views, then sign-off and the project's own
 # checks on the final database. Both halves run to the end, and the target fails if either failed.
