@@ -72,12 +72,16 @@ SG13G2 kit in `$PDK_ROOT`. No file of the kit is copied into the repository.
 | `make test` | the CI test: lock, design, bench, coverage and mutants checks of `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow by stage into `build/flow/` |
 | `make flow` | synthesis to the final GDS with seal ring and fill |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC into `build/flow/handoff/` |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pin list and scan chains into `build/flow/handoff/`, each read back by `make handoff-check`, with a manifest of checksums |
 | `make checks` | the project's own checks on the latest database |
 | `make signoff` | the whole rebuild from a clean checkout, hand-off views, `signoff run` and `make checks` |
 
-`make handoff` writes its SPEF from the flow's one set of extraction rules at every corner, and
-each Liberty view from a session with that corner's libraries alone.
+`make handoff` writes the Liberty view and the SPEF of each corner from a session with that
+corner's libraries alone and every clock propagated, and the SDC of each mode from the final
+database. The Liberty views model the functional mode only, and the SPEF carries the kit's nominal
+RC at every corner (Integration notes, Hand-off views). On the release database the target took
+80 s on two threads with the hand-off check (commit 4981196, run record "Hand-off views of the
+release database").
 
 The release run, `make signoff THREADS=8` in a clean clone, took 132 minutes on a machine
 of 15 cores that ran other jobs beside it: 83 minutes for `make flow` (46 of them in detailed
