@@ -5,6 +5,7 @@ THREADS   ?= 8
 BUILD     ?= $(CURDIR)/build/flow
 RTL_DIR   ?= $(CURDIR)/rtl
 OPENROAD  ?= openroad
+STA       ?= sta
 PYTHON    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 # ORFS runs in its own folder, so every path we hand it is absolute
@@ -195,12 +196,12 @@ handoff-check:
 	for corner in slow typ fast; do \
 	  case $$corner in slow) libs="$(liberty_slow)";; typ) libs="$(liberty_typ)";; fast) libs="$(liberty_fast)";; esac; \
 	  $(call run_logged,CORNER=$$corner LIBERTY="$$libs" HANDOFF_DIR=$(HANDOFF_DIR) \
-	    sta -no_init -no_splash -exit -threads $(THREADS) flow/scripts/handoff_netlist_check.tcl,$(HANDOFF_LOGS)/check_$$corner.log); \
+	    $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/scripts/handoff_netlist_check.tcl,$(HANDOFF_LOGS)/check_$$corner.log); \
 	  grep -q "^READBACK END" $(HANDOFF_LOGS)/check_$$corner.log || { echo "HANDOFF FAIL: see $(HANDOFF_LOGS)/check_$$corner.log"; exit 1; }; \
 	done
 	for mode in $(HANDOFF_MODES); do \
 	  $(call run_logged,MODE=$$mode LIBERTY="$(liberty_typ)" HANDOFF_DIR=$(HANDOFF_DIR) \
-	    sta -no_init -no_splash -exit -threads $(THREADS) flow/scripts/handoff_netlist_check.tcl,$(HANDOFF_LOGS)/check_$$mode.log); \
+	    $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/scripts/handoff_netlist_check.tcl,$(HANDOFF_LOGS)/check_$$mode.log); \
 	  grep -q "^READBACK END" $(HANDOFF_LOGS)/check_$$mode.log || { echo "HANDOFF FAIL: see $(HANDOFF_LOGS)/check_$$mode.log"; exit 1; }; \
 	  echo "$$mode $$(grep '^clocks:' $(HANDOFF_LOGS)/check_$$mode.log)"; \
 	done
