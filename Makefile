@@ -5,6 +5,7 @@ THREADS   ?= 8
 BUILD     ?= $(CURDIR)/build/flow
 RTL_DIR   ?= $(CURDIR)/rtl
 OPENROAD  ?= openroad
+STA       ?= sta
 PYTHON    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 # ORFS runs in its own folder, so every path we hand it is absolute
@@ -176,10 +177,14 @@ function-check:
 
 test: function-check ci-place
 
-# Hand-off views of the final layout: GDS, LEF, Liberty and SPEF per corner, netlist and SDC
-HANDOFF_DIR = $(BUILD)/handoff
-PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+# Hand-off views of the final layout: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode,
+# pin list and scan chains. Every view is written from the final database, read back, and listed
+# with its checksum in the manifest.
+HANDOFF_DIR   = $(BUILD)/handoff
+HANDOFF_LOGS  = $(BUILD)/logs/handoff
+HANDOFF_MODES = func shift capture bist
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LIB_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 HANDOFF_SRAMS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 liberty_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach sram,$(HANDOFF_SRAMS),$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
@@ -188,19 +193,52 @@ liberty_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DI
 liberty_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach sram,$(HANDOFF_SRAMS),$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
 
-.PHONY: handoff
+# A session's log is shown and the target stops when the session fails or warns
+problems = grep $(1) -iE "^\[?(warning|error)" $(2)
+run_logged = $(1) > $(2) 2>&1 && ! $(call problems,-q,$(2)) \
+  || { $(call problems,-m5,$(2)) || tail -3 $(2); echo "HANDOFF FAIL: see $(2)"; exit 1; }
+
+.PHONY: handoff handoff-check
 
 handoff:
-	mkdir -p $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_DIR)/conduit_dps*
 	for corner in slow typ fast; do \
 	  case $$corner in slow) libs="$(liberty_slow)";; typ) libs="$(liberty_typ)";; fast) libs="$(liberty_fast)";; esac; \
-	  CORNER=$$corner LIBERTY="$$libs" DATABASE=$(RESULTS)/6_final.odb SDC=$(CURDIR)/flow/sdc/func.sdc \
+	  $(call run_logged,CORNER=$$corner LIBERTY="$$libs" DATABASE=$(RESULTS)/6_final.odb SDC=$(CURDIR)/flow/sdc/func.sdc \
 	    HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	    || { tail -5 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/handoff.tcl,$(HANDOFF_LOGS)/$$corner.log); \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  $(call run_logged,MODE=$$mode LIBERTY="$(liberty_typ)" DATABASE=$(RESULTS)/6_final.odb SDC_DIR=$(CURDIR)/flow/sdc \
+	    HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/handoff_sdc.tcl,$(HANDOFF_LOGS)/$$mode.log); \
 	done
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/conduit_dps.gds
-	cp flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/capture.sdc flow/sdc/bist.sdc $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory pin-list PIN_LIST=$(HANDOFF_DIR)/conduit_dps.pins.csv
+	$(MAKE) --no-print-directory scan-chains CHAIN_LIST=$(HANDOFF_DIR)/conduit_dps.chains
+	$(MAKE) --no-print-directory handoff-check
+
+# Each view read back as its user reads it: the LEF and the models in OpenROAD with their pins
+# compared, the netlist in OpenSTA with each corner's SPEF and each mode's SDC
+handoff-check:
+	mkdir -p $(HANDOFF_LOGS)
+	$(call run_logged,HANDOFF_DIR=$(HANDOFF_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  $(OPENROAD) -exit -no_init flow/scripts/handoff_abstract_check.tcl,$(HANDOFF_LOGS)/check_abstract.log)
+	grep -E "^(LEF|slow|typ|fast)" $(HANDOFF_LOGS)/check_abstract.log
+	for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(liberty_slow)";; typ) libs="$(liberty_typ)";; fast) libs="$(liberty_fast)";; esac; \
+	  $(call run_logged,CORNER=$$corner LIBERTY="$$libs" HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/scripts/handoff_netlist_check.tcl,$(HANDOFF_LOGS)/check_$$corner.log); \
+	  grep -q "^READBACK END" $(HANDOFF_LOGS)/check_$$corner.log || { echo "HANDOFF FAIL: see $(HANDOFF_LOGS)/check_$$corner.log"; exit 1; }; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  $(call run_logged,MODE=$$mode LIBERTY="$(liberty_typ)" HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/scripts/handoff_netlist_check.tcl,$(HANDOFF_LOGS)/check_$$mode.log); \
+	  grep -q "^READBACK END" $(HANDOFF_LOGS)/check_$$mode.log || { echo "HANDOFF FAIL: see $(HANDOFF_LOGS)/check_$$mode.log"; exit 1; }; \
+	  echo "$$mode $$(grep '^clocks:' $(HANDOFF_LOGS)/check_$$mode.log)"; \
+	done
+	$(PYTHON) flow/scripts/handoff_manifest.py $(HANDOFF_DIR) --database $(RESULTS)/6_final.odb \
+	  --commit "$$(git describe --always --dirty 2>/dev/null)"
 
 # The whole rebuild: synthesis to GDS and the hand-off views, then sign-off and the project's own
 # checks on the final database. Both halves run to the end, and the target fails if either failed.
