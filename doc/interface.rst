@@ -73,8 +73,9 @@ Pins
 Each side also has one core VDD and one core VSS pad, and the south side has an IOVDD and IOVSS
 pair at each end: 73 pads in all.
 
-Link timing. Receive data is valid from 2.0 ns to 6.0 ns after each rising edge of the forwarded
-clock, taken at the pins. Output data changes on the rising edge of ``clk_out`` and ``tx_clk`` rises
+Link timing. Receive data changes from 2.0 ns to 6.0 ns after each rising edge of the forwarded
+clock, taken at the pins (input delay of 6.0 ns maximum and 2.0 ns minimum), and is stable for the
+rest of the period. Output data changes on the rising edge of ``clk_out`` and ``tx_clk`` rises
 half a period later, so a framer sees 5.0 ns of setup and 1.0 ns of hold into 10 pF.
 
 Link format. Nibbles are sent high nibble first, one per clock. The frame is 4,375 bytes per
