@@ -2,6 +2,7 @@
 
 CHECKS_BUILD  ?= $(CURDIR)/build/checks
 RESULTS       ?= $(CURDIR)/build/flow/results
+SIGNOFF_DIR   ?= $(CURDIR)/build/signoff/conduit_dps
 RTL_DIR       ?= $(CURDIR)/rtl
 CHECK_THREADS ?= 4
 OPENROAD      ?= openroad
@@ -17,6 +18,8 @@ KIT_MODELS   = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_
   $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
 SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach sram,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach sram,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 TYP_LIBERTY  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach sram,$(SRAM_NAMES),$(KIT_REF)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 
@@ -139,11 +142,26 @@ report_dir = $(CHECKS_BUILD)/reports/$(notdir $(basename $(1)))
 stopped = if [ $$status -ne 0 ] && ! grep -q "^$(2).* FAIL" $(1); then tail -3 $(1); \
   echo "$(2) FAIL: the script stopped, see $(1)"; fi; exit $$status
 
+# The clock-generating registers are timed first, on the parasitics that sign-off extracted, in one
+# session per corner. The func session then reads their slack beside the skew.
+SLACK_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+slack_table   = $(call report_dir,$(ODB_CTS))/clock_registers_$(1).tsv
+
 report-clocks:
 	@test -f "$(ODB_CTS)" || { echo "CLOCKS FAIL: no database after clock tree synthesis (ODB=...)"; exit 1; }
 	mkdir -p $(call report_dir,$(ODB_CTS))
-	status=0; for mode in func shift; do \
+	rm -f $(foreach corner,$(SLACK_CORNERS),$(call slack_table,$(corner)))
+	status=0; for corner in $(SLACK_CORNERS); do \
+	  case $$corner in slow*) liberty="$(SLOW_LIBERTY)";; fast*) liberty="$(FAST_LIBERTY)";; esac; \
+	  ODB=$(ODB_CTS) CORNER=$$corner LIBERTY="$$liberty" SDC_DIR=$(CURDIR)/flow/sdc \
+	    SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef SLACK_TABLE=$(call report_dir,$(ODB_CTS))/clock_registers_$$corner.tsv \
+	    $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/clock_register_slack.tcl \
+	    > $(call report_dir,$(ODB_CTS))/clock_registers_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(u_core|CLOCK REGISTERS)" $(call report_dir,$(ODB_CTS))/clock_registers_$$corner.log; \
+	done; \
+	for mode in func shift; do \
 	  $(REPORT_ENV) ODB=$(ODB_CTS) MODE=$$mode LIBERTY="$(SLOW_LIBERTY)" REPORT_DIR=$(call report_dir,$(ODB_CTS)) \
+	    SLACK_TABLES="$(foreach corner,$(SLACK_CORNERS),$(call slack_table,$(corner)))" \
 	    $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/report_clocks.tcl \
 	    > $(call report_dir,$(ODB_CTS))/clocks_$$mode.log 2>&1 || status=1; \
 	  grep -A1000 "^domain" $(call report_dir,$(ODB_CTS))/clocks_$$mode.log; \
