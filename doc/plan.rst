@@ -389,8 +389,8 @@ fixes both the round-robin position and the divider's phase, so these figures ho
 reset and every lock.
 
 The macro's clock-to-``DOUT`` is about 5.1 ns at the slow corner. With wire and setup this leaves
-about 0.8 ns, which is why each ``DOUT`` bit is registered beside its own pin and the SRAM clock pins
-lead the registers by about 0.3 ns.
+about 0.8 ns, which is why each ``DOUT`` bit is registered beside its own pin. The SRAM clock pins
+lead these registers by about 0.3 ns, within the range derived under Clocks.
 
 Resets
 ======
@@ -487,8 +487,77 @@ timing is given in the interface document, under the test procedure.
 Clock tree. The core clock runs from the corner pad as a planned trunk to a root near the core
 centre, where the four group clock gates, the divider and the phase counter sit, and balanced
 branches go to the four quadrants. Insertion delay is at most 3.5 ns from the pad at the slow
-corner, and skew at most 0.6 ns over every sink of a domain and of a shift group, SRAM clock pins
-included. The SRAM clock pins lead the registers by about 0.3 ns.
+corner.
+
+Skew. The skew of a domain is the spread of clock arrival over the registers and SRAM clock pins
+that exchange data in that domain. It is at most 0.6 ns in every domain and every shift group. We
+define it over the data sinks because skew matters only where it takes setup or hold time from a
+path between two sinks. A register that generates a clock is part of the clock structure instead.
+The output clock divider and the shift phase counter are the two such registers. The divider is
+clocked from the trunk root on purpose, so that the ``clk_out`` tree below it ends together with the
+core leaves. At a leaf it would start that tree about 1.7 ns later, and the core leaves would have
+to wait as long, which breaks the 3.5 ns insertion cap. The phase counter sits beside the group
+gates that it opens. For these registers the clock report gives their offset from the core leaves
+and the setup and hold slack of their data inputs at the slow and fast corners, timed on the
+parasitics that sign-off extracted. ``clk_core`` and ``clk_out`` are synchronous and exchange data
+(the formatter's byte registers feed the nibble registers beside the east pads), so the 0.6 ns
+limit also holds over the core and ``clk_out`` leaves taken together.
+
+SRAM read clock lead. The lead ``L`` is the clock arrival at a register that takes an SRAM's read
+data minus the arrival at that SRAM's read clock pin (``B_CLK``, or ``A_CLK`` of the 64x64). The
+read path has one core cycle, from the clock pin through clock-to-``DOUT``, the test bypass gates
+and the wire to the register's ``D`` pin. Setup at the slow corner and hold at the fast corner
+bound the lead:
+
+.. code-block:: text
+
+   L >= 1.05 (t_CD + t_bypass) + t_setup + 0.2 ns + d_slow - 7.14 ns
+   L <= 0.95 t_CD - t_hold - 0.05 ns - d_fast
+
+Here 1.05 and 0.95 are the OCV derates, 0.2 and 0.05 ns the core clock's setup and hold
+uncertainty, and ``d`` is 5% of the clock path below the last buffer that the SRAM and its
+registers share, counted on both sides. The bypass delay is left out of the hold bound, which can
+only make that bound tighter.
+
+.. list-table:: SRAM read clock lead
+   :header-rows: 1
+
+   * - term
+     - slow corner, setup
+     - fast corner, hold
+     - taken from
+   * - ``t_CD``, clock-to-``DOUT``
+     - 5.24 ns (largest)
+     - 1.82 ns (smallest)
+     - the kit's Liberty of both macros, clock slew up to 0.2 ns and ``DOUT`` load up to 10 fF
+       (the 64x64 at the slow corner, the 256x16 falling at the fast corner)
+   * - ``t_bypass``
+     - 0.30 ns
+     - not counted
+     - the largest ``DOUT`` to ``D`` delay of the release run (commit 91400fb), link 4 bit 9
+       through a repair buffer
+   * - ``t_setup``, ``t_hold`` of ``sg13g2_sdfrbpq_1``
+     - 0.44 ns
+     - -0.06 ns
+     - the largest values of the standard-cell Liberty for data slew up to 0.3 ns and clock slew
+       up to 0.2 ns
+   * - ``d``
+     - 0.12 ns (2.4 ns of clock path)
+     - 0.06 ns (1.1 ns)
+     - the release run (commit 91400fb)
+   * - bound
+     - ``L`` >= -0.56 ns
+     - ``L`` <= 1.68 ns
+     -
+
+The clock report measures the lead at the slow corner without derate, for every register that
+takes an SRAM's read data, and fails outside -0.56 to 1.68 ns. At the fast corner the tree is about
+twice as fast and the lead shrinks with it, so holding the slow-corner figure to the hold bound
+errs on the safe side. The tree aims at a lead of 0.3 ns, because a lead also gives hold time at the
+SRAM input pins (about 0.6 ns needed at the port B address at the slow corner). Since the SRAM clock
+pins and their registers are sinks of the same domain, the 0.6 ns skew limit already keeps the lead
+between -0.6 and 0.6 ns. Of the two bounds only the setup bound comes near that, and the hold bound
+leaves more than 1 ns of room.
 
 Test
 ====
