@@ -13,10 +13,10 @@ memory BIST.
 **The design is not signed off.** The release run of the second pass rebuilt the chip from a clean
 checkout to a routed, filled and sealed GDS with `make signoff`. Sign-off's DRC (with density),
 LVS, antenna, IR, crossings, equivalence and gate-level checks are clean. Sign-off failed on two
-small misses that now stand in `signoff/pending` (spi_miso and irq 0.19 ns short of the tester's
-hold at the fast corner in shift, and 1.03 ns slew against 1.0 on two BIST enable pins), and the
-core clock skew of the project's own script counts the output clock divider, which sits on the
-trunk root by design (`runs/second_pass.rst`). The RTL is frozen.
+small misses, spi_miso and irq 0.19 ns short of the tester's hold at the fast corner in shift and
+1.03 ns slew against 1.0 on two BIST enable pins, which now stand in `signoff/pending`
+(`runs/second_pass.rst`). The project's clock report finds the core and `clk_out` leaves 0.622 ns
+apart against 0.6 (`runs/clock_report.rst`). The RTL is frozen.
 
 ## Targets and results
 
@@ -32,8 +32,10 @@ the `make signoff` run of the second pass.
 | hold, `shift`, slow and fast | 0 ns | +0.191 ns; -0.193 ns at the fast corner on spi_miso and irq, open | release |
 | slew, capacitance, fanout | the kit's limits | 1.03 ns against 1.0 on two BIST enable pins, open | release |
 | core clock insertion from the pad | 3.5 ns | 2.62 ns (sign-off), 2.41 ns (own script, latest sink) | release |
-| skew per domain | 0.6 ns | core 1.77 ns from the divider on the trunk root to the latest sink, open; rxa 0.39, rxb 0.37, out 0.03 | release (`make report-clocks`) |
+| skew per domain, over the sinks that exchange data | 0.6 ns | core 0.45 ns, rxa 0.39, rxb 0.37, out 0.03; core and `clk_out` leaves together 0.62 ns, open | release database, `runs/clock_report.rst` |
 | skew per shift group | 0.6 ns | within 0.6 ns in every group | release (`make report-clocks`) |
+| clock-generating registers, data input slack | 0 ns | divider +2.29 / +2.79 ns (slow setup / hold), +5.12 / +1.09 (fast); phase counter +0.36 and more | release database, `runs/clock_report.rst` |
+| SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.00 to 0.42 ns | release database, `runs/clock_report.rst` |
 | hold buffers | 8% of cell area | 4.30% (1,595 cells) | release database, corrected script |
 | static drop, shift workload, per rail | 1.6% at its own power | VDD 0.40%, VSS 0.16% at 18.9 mW | release (`make report-shift-ir`) |
 | static drop, functional workload, per rail | 1.6% at its own power | 0.41% (4.9 mV) at 94.0 mW | release (sign-off `ir`) |
