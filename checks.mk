@@ -55,9 +55,10 @@ VERILATOR_FLAGS = --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -DFU
 VERILATOR_MODELS = $(CELL_MODELS) tests/scan_flush/sg13g2_clock_gates.v $(SRAM_MODELS)
 
 .PHONY: checks simulation-netlist reset-x scan-flush netlist-bist latency report-clocks report-hold report-shift-ir \
-  report-bist-timing
+  report-bist-timing check-top-layer
 
-checks: reset-x latency scan-flush netlist-bist report-clocks report-hold report-shift-ir report-bist-timing
+checks: reset-x latency scan-flush netlist-bist report-clocks report-hold report-shift-ir report-bist-timing \
+  check-top-layer
 
 # Reset X in four-state Icarus. Icarus cannot index the selector's two-dimensional packed arrays
 # with a variable, so the RTL is read through yosys-slang and simulated as elaborated.
@@ -179,3 +180,17 @@ report-bist-timing:
 	  > $(call report_dir,$(ODB_PLACED))/bist_timing.log 2>&1; status=$$?; \
 	  grep -E "^(clocks|no clock|collar|u_core\.[^ ]+ +[AB]_CLK|BIST TIMING)" $(call report_dir,$(ODB_PLACED))/bist_timing.log; \
 	  $(call stopped,$(call report_dir,$(ODB_PLACED))/bist_timing.log,BIST TIMING)
+
+# Signal and clock wiring above Metal5 on the routed database. This stands in for sign-off's
+# routing top-layer check, which counts the ports, and the ports of a padded die are its bond pads.
+ROUTED_ODBS = $(wildcard $(addprefix $(RESULTS)/,5_route.odb 6_final.odb))
+ODB_ROUTED  = $(or $(ODB),$(lastword $(ROUTED_ODBS)))
+
+check-top-layer:
+	@test -f "$(ODB_ROUTED)" || { echo "TOP LAYER FAIL: no routed database (ODB=...)"; exit 1; }
+	mkdir -p $(call report_dir,$(ODB_ROUTED))
+	ODB=$(ODB_ROUTED) $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/check_top_layer.tcl \
+	  > $(call report_dir,$(ODB_ROUTED))/top_layer.log 2>&1; status=$$?; \
+	  grep -A100 "^signal and clock nets" $(call report_dir,$(ODB_ROUTED))/top_layer.log; \
+	  grep -q "^TOP LAYER PASS" $(call report_dir,$(ODB_ROUTED))/top_layer.log || status=1; \
+	  $(call stopped,$(call report_dir,$(ODB_ROUTED))/top_layer.log,TOP LAYER)
