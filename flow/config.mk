@@ -47,6 +47,7 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_keep.tcl
 export DIE_AREA  = 0 0 2160 2160
 export CORE_AREA = 360 362.88 1800 1799.28
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pads.tcl
+export PAD_RING = $(FLOW_DIR)/pad_ring.csv
 export DONT_BUFFER_PORTS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/setup.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
