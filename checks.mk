@@ -55,10 +55,10 @@ VERILATOR_FLAGS = --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -DFU
 VERILATOR_MODELS = $(CELL_MODELS) tests/scan_flush/sg13g2_clock_gates.v $(SRAM_MODELS)
 
 .PHONY: checks simulation-netlist reset-x scan-flush netlist-bist latency report-clocks report-hold report-shift-ir \
-  report-bist-timing check-top-layer
+  report-bist-timing check-top-layer pin-list check-pins pinout-doc
 
 checks: reset-x latency scan-flush netlist-bist report-clocks report-hold report-shift-ir report-bist-timing \
-  check-top-layer
+  check-top-layer check-pins
 
 # Reset X in four-state Icarus. Icarus cannot index the selector's two-dimensional packed arrays
 # with a variable, so the RTL is read through yosys-slang and simulated as elaborated.
@@ -194,3 +194,25 @@ check-top-layer:
 	  grep -A100 "^signal and clock nets" $(call report_dir,$(ODB_ROUTED))/top_layer.log; \
 	  grep -q "^TOP LAYER PASS" $(call report_dir,$(ODB_ROUTED))/top_layer.log || status=1; \
 	  $(call stopped,$(call report_dir,$(ODB_ROUTED))/top_layer.log,TOP LAYER)
+
+# Pin list of the pad ring from the final database, and its check against the pad ring table that
+# the pad script places from. The table also holds each pad's function and test function.
+PAD_RING_TABLE = $(CURDIR)/flow/pad_ring.csv
+PIN_LIST      ?= $(CURDIR)/build/flow/handoff/conduit_dps.pins.csv
+PIN_ODB        = $(or $(ODB),$(RESULTS)/6_final.odb)
+
+pin-list:
+	@test -f "$(PIN_ODB)" || { echo "PIN LIST FAIL: no final database $(PIN_ODB) (ODB=...)"; exit 1; }
+	rm -f $(PIN_LIST)
+	$(OPENROAD) -python -exit flow/scripts/pin_list.py $(PIN_ODB) $(PAD_RING_TABLE) $(PIN_LIST)
+
+check-pins: pin-list
+	$(PYTHON) flow/scripts/check_pins.py $(PIN_LIST) $(PAD_RING_TABLE)
+
+# The pinout document names the run and commit that its positions come from. PINOUT_RUN reaches
+# the script through the environment, because it may hold reStructuredText backquotes.
+export PINOUT_RUN
+
+pinout-doc: pin-list
+	@test -n "$$PINOUT_RUN" || { echo "PINOUT FAIL: name the run and commit of the database (PINOUT_RUN=...)"; exit 1; }
+	$(PYTHON) flow/scripts/pinout_doc.py $(PIN_LIST) "$$PINOUT_RUN" doc/pinout.rst
