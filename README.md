@@ -41,6 +41,8 @@ the `make signoff` run of the second pass.
 | latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | release (`make latency`, netlist) |
 | memory BIST on the netlist, links active | all nine SRAMs | pass, and fail when inverted | release (`make netlist-bist`) |
 | router violations | 0 | 0 | release |
+| signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or patch above Metal5 outside the pads (171,316 segments and 189,191 vias read) | release database, 91400fb (`make check-top-layer`) |
+| pad sides and order | as the pad script places them | 73 pads on their sides, in order and at their slot offsets | release database, 91400fb (`make check-pins`) |
 | DRC with fill and density, LVS | clean | clean | release |
 | gate-level bench, equivalence, crossings, antennas | pass | pass on the final netlist | release |
 | mutants | 85% and 70% | 96.7% and 95% | release |
@@ -54,9 +56,9 @@ the `make signoff` run of the second pass.
 | `tb/` | self-checking top-level testbench, nine runs |
 | `model/` | Python reference model and the generator of the workload vectors in `tests/cases/` |
 | `tests/` | the project's own checks (scan flush, four-state reset, netlist BIST, latency), planted faults, check inputs |
-| `flow/` | constraints by mode (`flow/sdc/`), the flow configuration and one Tcl script per job |
+| `flow/` | constraints by mode (`flow/sdc/`), the flow configuration, the pad ring table and one script per job |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification (`plan.rst`), interface, design review, integration notes |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes, pinout (generated) |
 | `runs/` | run table, run records and pictures |
 
 ## Tools
@@ -74,7 +76,22 @@ SG13G2 kit in `$PDK_ROOT`. No file of the kit is copied into the repository.
 | `make flow` | synthesis to the final GDS with seal ring and fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC into `build/flow/handoff/` |
 | `make checks` | the project's own checks on the latest database |
+| `make check-top-layer` | signal and clock wiring above Metal5 on the routed database (`ODB=...`) |
+| `make pin-list` | the pin list of the final database into `PIN_LIST` (default `build/flow/handoff/conduit_dps.pins.csv`) |
+| `make check-pins` | the pin list against the pad ring table |
+| `make pinout-doc PINOUT_RUN=...` | the pinout document from the pin list, naming the run and commit of the database |
 | `make signoff` | the whole rebuild from a clean checkout, hand-off views, `signoff run` and `make checks` |
+
+`make check-top-layer` stands in for the routing check's `top_layer` item of `signoff`. The
+command counts ports against the top signal layer, and the 61 signal ports of this padded die are
+its bond pads, which the kit draws on TopMetal2, so the item fails on any pad ring. Our check reads
+every signal and clock net of the routed database and fails on a wire, via, router patch or special
+wire above Metal5 that lies outside a pad cell or its bond pad, and on a database without routed
+signal wiring. The open item stands in `signoff/pending` with the command's own line.
+
+Every pad's side, slot offset, function and test function stand once, in `flow/pad_ring.csv`. The
+pad script places the ring from it, `make pin-list` takes the functions from it, and
+`make check-pins` holds the pin list of the database to it.
 
 `make handoff` writes its SPEF from the flow's one set of extraction rules at every corner, and
 each Liberty view from a session with that corner's libraries alone.
