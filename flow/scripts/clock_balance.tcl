@@ -138,6 +138,26 @@ foreach branch $branches {
   }
 }
 
+# Output clock tree, below the output clock mux. Its registers take data from core registers, and
+# routed, its leaves ended 0.47 ns before the core median where the estimate had 0.1 ns, so its
+# top is delayed to the core target as well.
+foreach root $tree_roots {
+  lassign $root cell net
+  if {[get_full_name $cell] ne "u_core.u_clocking.u_out_mux.u_mux"} {
+    continue
+  }
+  set loads [loads_of $net]
+  set registers {}
+  foreach load $loads {
+    lappend registers {*}[registers_below $load]
+  }
+  set amount [expr {$target - [median_arrival $registers]}]
+  if {$amount > $::env(CLOCK_BALANCE_TOLERANCE)} {
+    lassign [delay_branch $loads $amount] cells gained
+    utl::info FLW 965 [format "Output clock tree: %d cells, %.3f of %.3f ns." $cells $gained $amount]
+  }
+}
+
 # SRAM clocks, each a gate output that drives macro pins alone. A macro leads the median of the
 # registers of its own clock.
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
