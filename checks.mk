@@ -54,7 +54,8 @@ VERILATOR_FLAGS = --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -DFU
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
 VERILATOR_MODELS = $(CELL_MODELS) tests/scan_flush/sg13g2_clock_gates.v $(SRAM_MODELS)
 
-.PHONY: checks simulation-netlist reset-x scan-flush netlist-bist latency report-clocks report-hold report-shift-ir \
+.PHONY: checks simulation-netlist reset-x scan-flush netlist-bist scan-chains latency report-clocks report-hold \
+  report-shift-ir \
   report-bist-timing
 
 checks: reset-x latency scan-flush netlist-bist report-clocks report-hold report-shift-ir report-bist-timing
@@ -115,6 +116,18 @@ $(BIST_DIR)/obj/Vnetlist_bist_tb: $(SIM_NETLIST) $(CELL_MODELS) tests/netlist_bi
 netlist-bist: simulation-netlist $(BIST_DIR)/obj/Vnetlist_bist_tb
 	$(BIST_DIR)/obj/Vnetlist_bist_tb > $(BIST_DIR)/netlist_bist.log 2>&1; cat $(BIST_DIR)/netlist_bist.log
 	@grep -q "^NETLIST BIST PASS" $(BIST_DIR)/netlist_bist.log || { echo "NETLIST BIST FAIL: see $(BIST_DIR)/netlist_bist.log"; exit 1; }
+
+# Scan chain description for the hand-off, traced from the final database or from NETLIST
+CHAIN_LIST ?= $(CURDIR)/build/flow/handoff/conduit_dps.chains
+
+scan-chains: simulation-netlist $(SIM_NETLIST)
+	@test -n "$(NETLIST)" || test "$(SIM_NAME)" = 6_final || \
+	  { echo "SCAN CHAINS FAIL: no final database in $(RESULTS) (NETLIST=...)"; exit 1; }
+	rm -f $(CHAIN_LIST)
+	mkdir -p $(dir $(CHAIN_LIST))
+	$(PYTHON) tests/scan_flush/scan_chains.py $(SIM_NETLIST) --source $(SIM_SOURCE) --description $(CHAIN_LIST) > /dev/null \
+	  || { echo "SCAN CHAINS FAIL: chains of $(SIM_NETLIST) do not trace"; exit 1; }
+	grep ^CHAIN $(CHAIN_LIST)
 
 # Latency in Verilator, on the RTL or on NETLIST
 LATENCY_DIR    = $(CHECKS_BUILD)/latency/$(if $(NETLIST),$(SIM_NAME),$(RTL_NAME))

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Trace the eight scan chains of a netlist written by OpenROAD and print them as plusargs."""
+"""Trace the eight scan chains of a netlist written by OpenROAD, print them as plusargs and
+optionally write the chain description."""
 
 import argparse
 import re
@@ -9,6 +10,7 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "p2c", "L_HI", "L_LO", "A_DOUT", "B
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 GROUP_GATE = re.compile(r"g_group\[(\d)\]\.u_group_gate\.")
+PASS_CELLS = ("sg13g2_buf_", "sg13g2_dlygate")
 
 
 def read_netlist(path):
@@ -24,7 +26,7 @@ def read_netlist(path):
         for pin, net in PIN.findall(body):
             net = net.lstrip("\\").strip()
             pins[pin] = net
-            if pin in OUTPUT_PINS:
+            if pin in OUTPUT_PINS or (pin == "pad" and master.startswith("sg13g2_IOPadOut")):
                 drivers[net] = (name, pin)
             else:
                 loads.setdefault(net, []).append((name, pin))
@@ -52,7 +54,7 @@ def next_stops(net, cells, loads):
                 stops.append((name, inverted))
             elif ".u_scan_out.u_buf" in name and pin == "A":
                 stops.append((name, inverted))
-            elif master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
+            elif master.startswith(PASS_CELLS) and pin == "A":
                 pending.append((pins["X"], inverted))
             elif master.startswith("sg13g2_inv_") and pin == "A":
                 pending.append((pins["Y"], inverted ^ 1))
@@ -81,15 +83,54 @@ def shift_group(flop, cells, drivers):
     return None
 
 
+def input_pad(cell, cells, drivers):
+    """Chip input that drives a cell's A pin through buffers and delay cells."""
+    net = cells[cell][1]["A"]
+    for _ in range(50):
+        if net not in drivers:
+            return None
+        name, _pin = drivers[net]
+        master, pins = cells[name]
+        if master.startswith("sg13g2_IOPadIn"):
+            return pins["pad"]
+        if not master.startswith(PASS_CELLS):
+            return None
+        net = pins["A"]
+    return None
+
+
+def output_pads(cell, cells, loads):
+    """Chip outputs that a cell's X pin reaches through combinational cells."""
+    pads = set()
+    pending = [cells[cell][1]["X"]]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen or len(seen) > 200:
+            continue
+        seen.add(net)
+        for name, pin in loads.get(net, []):
+            master, pins = cells[name]
+            if master.startswith("sg13g2_IOPadOut") and pin == "c2p":
+                pads.add(pins["pad"])
+            elif not master.startswith("sg13g2_IOPad") and not any(
+                    clock.endswith("CLK") or clock.startswith("GATE") for clock in pins):
+                pending.extend(pins[out] for out in ("X", "Y") if out in pins)
+    return sorted(pads)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    parser.add_argument("--description", help="write the chain description to this file")
+    parser.add_argument("--source", help="database named in the description (default: the netlist)")
     args = parser.parse_args()
 
     cells, loads, drivers = read_netlist(args.netlist)
     scan_flops = {name for name, (master, _pins) in cells.items() if is_scan_flop(master)}
     problems = []
     on_chains = set()
+    chains = []
 
     for chain in range(8):
         scan_in = f"u_core.g_scan[{chain}].u_scan_in.u_buf"
@@ -99,12 +140,12 @@ def main():
             continue
         net = cells[scan_in][1]["X"]
         inverted = 0
-        length = 0
+        registers = []
         wrong_group = []
         while True:
             stops = next_stops(net, cells, loads)
             if len(stops) != 1:
-                problems.append(f"chain {chain}: {len(stops)} scan loads after {length} registers")
+                problems.append(f"chain {chain}: {len(stops)} scan loads after {len(registers)} registers")
                 break
             name, inversion = stops[0]
             inverted ^= inversion
@@ -114,23 +155,48 @@ def main():
                 problems.append(f"chain {chain}: {name} is on a chain twice")
                 break
             on_chains.add(name)
-            length += 1
+            registers.append((name, cells[name][0], inverted))
             if shift_group(name, cells, drivers) != chain // 2:
                 wrong_group.append(name)
             net = cells[name][1]["Q"]
         if wrong_group:
             problems.append(f"chain {chain}: {len(wrong_group)} registers outside group {chain // 2}, "
                             f"first {wrong_group[0]}")
-        print(f"+chain_length{chain}={length}")
+
+        in_pad = input_pad(scan_in, cells, drivers)
+        out_pads = output_pads(scan_out, cells, loads)
+        if in_pad is None:
+            problems.append(f"chain {chain}: the scan-in cell is not driven from an input pad")
+        if len(out_pads) != 1:
+            problems.append(f"chain {chain}: the scan-out cell reaches {len(out_pads)} output pads")
+        chains.append((chain, in_pad, out_pads[0] if len(out_pads) == 1 else None, inverted, registers))
+
+        print(f"+chain_length{chain}={len(registers)}")
         print(f"+chain_invert{chain}={inverted}")
-        print(f"chain {chain} group {chain // 2} length {length} inverted {inverted}", file=sys.stderr)
+        print(f"chain {chain} group {chain // 2} length {len(registers)} inverted {inverted} "
+              f"in {in_pad} out {','.join(out_pads)}", file=sys.stderr)
 
     missing = len(scan_flops - on_chains)
     if missing:
         problems.append(f"{missing} of {len(scan_flops)} scan registers on no chain")
     for problem in problems:
         print(f"scan_chains: {problem}", file=sys.stderr)
-    return 1 if problems else 0
+    if problems:
+        return 1
+
+    if args.description:
+        with open(args.description, "w") as description:
+            description.write(f"# Scan chains of conduit_dps, traced from {args.source or args.netlist}\n")
+            description.write("# CHAIN <chain> GROUP <group> IN <scan-in pad> OUT <scan-out pad> "
+                              "LENGTH <registers> INVERTED <0 or 1>\n")
+            description.write("# followed by its registers from scan-in to scan-out: "
+                              "<position> <instance> <cell> <inverted at SCD>\n")
+            for chain, in_pad, out_pad, inverted, registers in chains:
+                description.write(f"CHAIN {chain} GROUP {chain // 2} IN {in_pad} OUT {out_pad} "
+                                  f"LENGTH {len(registers)} INVERTED {inverted}\n")
+                for position, (name, master, polarity) in enumerate(registers, 1):
+                    description.write(f"{position} {name} {master} {polarity}\n")
+    return 0
 
 
 if __name__ == "__main__":
