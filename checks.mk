@@ -89,9 +89,9 @@ simulation-netlist:
 	@test -n "$(SIM_SOURCE)" || { echo "FAIL: no NETLIST given and no database in $(RESULTS)"; exit 1; }
 
 $(SCAN_DIR)/obj/Vscan_flush_tb: $(SIM_NETLIST) $(CELL_MODELS) tests/scan_flush/scan_flush_tb.sv \
-  tests/scan_flush/sg13g2_clock_gates.v
+  tests/scan_flush/sg13g2_clock_gates.v tests/procedure/pin_trace.svh
 	mkdir -p $(SCAN_DIR)
-	verilator $(VERILATOR_FLAGS) --trace --trace-underscore --top-module scan_flush_tb -Mdir $(SCAN_DIR)/obj \
+	verilator $(VERILATOR_FLAGS) --trace --trace-underscore --top-module scan_flush_tb -Itests/procedure -Mdir $(SCAN_DIR)/obj \
 	  tests/scan_flush/scan_flush_tb.sv $(SIM_NETLIST) $(VERILATOR_MODELS) > $(SCAN_DIR)/verilator.log 2>&1 \
 	  || { tail -5 $(SCAN_DIR)/verilator.log; echo "SCAN FLUSH FAIL: $(SIM_NETLIST) does not build"; exit 1; }
 
@@ -99,7 +99,7 @@ scan-flush: simulation-netlist $(SCAN_DIR)/obj/Vscan_flush_tb
 	$(PYTHON) tests/scan_flush/scan_chains.py $(SIM_NETLIST) > $(SCAN_DIR)/chains.args \
 	  || { echo "SCAN FLUSH FAIL: chains of $(SIM_NETLIST) do not trace"; exit 1; }
 	$(SCAN_DIR)/obj/Vscan_flush_tb $$(cat $(SCAN_DIR)/chains.args) +activity=$(SCAN_DIR)/shift_dump.vcd \
-	  > $(SCAN_DIR)/scan_flush.log 2>&1; cat $(SCAN_DIR)/scan_flush.log
+	  +trace=$(SCAN_DIR)/pins.trace > $(SCAN_DIR)/scan_flush.log 2>&1; cat $(SCAN_DIR)/scan_flush.log
 	grep -v '^[br]' $(SCAN_DIR)/shift_dump.vcd > $(SCAN_DIR)/shift.vcd
 	@grep -q "^SCAN FLUSH PASS" $(SCAN_DIR)/scan_flush.log || { echo "SCAN FLUSH FAIL: see $(SCAN_DIR)/scan_flush.log"; exit 1; }
 
@@ -107,14 +107,15 @@ scan-flush: simulation-netlist $(SCAN_DIR)/obj/Vscan_flush_tb
 BIST_DIR = $(CHECKS_BUILD)/netlist_bist/$(SIM_NAME)
 
 $(BIST_DIR)/obj/Vnetlist_bist_tb: $(SIM_NETLIST) $(CELL_MODELS) tests/netlist_bist/netlist_bist_tb.sv \
-  tests/latency/chip_driver.svh tests/scan_flush/sg13g2_clock_gates.v
+  tests/latency/chip_driver.svh tests/scan_flush/sg13g2_clock_gates.v tests/procedure/pin_trace.svh
 	mkdir -p $(BIST_DIR)
-	verilator $(VERILATOR_FLAGS) --top-module netlist_bist_tb -Itests/latency -Mdir $(BIST_DIR)/obj \
+	verilator $(VERILATOR_FLAGS) --top-module netlist_bist_tb -Itests/latency -Itests/procedure -Mdir $(BIST_DIR)/obj \
 	  tests/netlist_bist/netlist_bist_tb.sv $(SIM_NETLIST) $(VERILATOR_MODELS) > $(BIST_DIR)/verilator.log 2>&1 \
 	  || { tail -5 $(BIST_DIR)/verilator.log; echo "NETLIST BIST FAIL: $(SIM_NETLIST) does not build"; exit 1; }
 
 netlist-bist: simulation-netlist $(BIST_DIR)/obj/Vnetlist_bist_tb
-	$(BIST_DIR)/obj/Vnetlist_bist_tb > $(BIST_DIR)/netlist_bist.log 2>&1; cat $(BIST_DIR)/netlist_bist.log
+	$(BIST_DIR)/obj/Vnetlist_bist_tb +trace=$(BIST_DIR)/pins.trace > $(BIST_DIR)/netlist_bist.log 2>&1; \
+	  cat $(BIST_DIR)/netlist_bist.log
 	@grep -q "^NETLIST BIST PASS" $(BIST_DIR)/netlist_bist.log || { echo "NETLIST BIST FAIL: see $(BIST_DIR)/netlist_bist.log"; exit 1; }
 
 # Scan chain description for the hand-off, traced from the final database or from NETLIST
