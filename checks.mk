@@ -54,7 +54,7 @@ VERILATOR_FLAGS = --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -DFU
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
 VERILATOR_MODELS = $(CELL_MODELS) tests/scan_flush/sg13g2_clock_gates.v $(SRAM_MODELS)
 
-.PHONY: checks simulation-netlist reset-x scan-flush netlist-bist scan-chains latency report-clocks report-hold \
+.PHONY: checks simulation-netlist reset-x scan-flush netlist-bist scan-chains procedure-figures latency report-clocks report-hold \
   report-shift-ir \
   report-bist-timing
 
@@ -129,6 +129,14 @@ scan-chains: simulation-netlist $(SIM_NETLIST)
 	$(PYTHON) tests/scan_flush/scan_chains.py $(SIM_NETLIST) --source $(SIM_SOURCE) --description $(CHAIN_LIST) > /dev/null \
 	  || { echo "SCAN CHAINS FAIL: chains of $(SIM_NETLIST) do not trace"; exit 1; }
 	grep ^CHAIN $(CHAIN_LIST)
+
+# Chain table, shift count and BIST run times of the test procedure, from one named run
+FIGURES_RUN ?=
+
+procedure-figures: scan-chains netlist-bist
+	@test -n "$(FIGURES_RUN)" || { echo "PROCEDURE FIGURES FAIL: name the run (FIGURES_RUN=...)"; exit 1; }
+	$(PYTHON) tests/procedure/procedure_figures.py --chains $(CHAIN_LIST) --bist-log $(BIST_DIR)/netlist_bist.log \
+	  --run "$(FIGURES_RUN)" --output doc/test_procedure_figures.inc
 
 # Latency in Verilator, on the RTL or on NETLIST
 LATENCY_DIR    = $(CHECKS_BUILD)/latency/$(if $(NETLIST),$(SIM_NAME),$(RTL_NAME))

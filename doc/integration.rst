@@ -53,7 +53,6 @@ software sets OFFSET and IRQ_EN and writes CTRL.RELOCK, since OFFSET is used onl
 Test
 ====
 
-For scan, hold ``test_mode`` high, pulse ``rst_n`` low once to clear the shift phase counter, and
-run ``clk_core`` at 80 MHz with ``scan_en`` high. Scan inputs are bit 0 of each receive link and
-scan outputs are the output link bits named in the interface document. Capture runs at 20 MHz with
-``scan_en`` low. Memory BIST runs in functional mode over SPI.
+Scan and memory BIST are run as the Conduit-DPS test procedure gives them. Scan needs the link pads,
+``test_mode``, ``scan_en``, ``rst_n`` and ``clk_core`` on the tester, and memory BIST the SPI pins
+with both receive clocks running.

@@ -270,41 +270,8 @@ Requests that meet
      - accepted normally: a receiver samples its first nibble, the SPI slave sees a frame whose
        chip-select falls in that cycle.
 
-Test procedure
-==============
+Test modes
+==========
 
-Scan shift: hold ``test_mode`` and ``scan_en`` high, pulse ``rst_n`` low to clear the shift phase
-counter, then run ``clk_core`` at 80 MHz. Each of the eight chains shifts on every fourth test
-clock, group ``g`` (chains ``2g`` and ``2g + 1``) on the edges ``4n + g``. In both test modes ``tx_clk`` carries the inverse of the output domain's group clock
-(group 2), so it is low in exactly one test clock of four during shift. Scan capture: hold
-``test_mode`` high and ``scan_en`` low and give capture pulses at 20 MHz. Memory BIST: in functional
-mode, write BIST_CTRL.START and poll BIST_STATUS until done.
-
-The tester's timing is given from the rising edge of ``clk_core`` at its pad, or for the pins
-that belong to one shift group from the edge of that group (every fourth test clock).
-
-.. list-table:: Tester timing
-   :header-rows: 1
-
-   * - pins
-     - ``shift``
-     - ``capture``
-   * - scan inputs (bit 0 of each receive link)
-     - change 2.5 to 10 ns after their group's edge
-     - change 2.5 to 10 ns after the edge
-   * - other receive link bits
-     - change 2.5 to 10 ns after the edge of group 0 (plane A) or group 1 (plane B)
-     - change 2.5 to 10 ns after the edge
-   * - ``frame_pulse``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``rxa_clk``, ``rxb_clk``
-     - change 0.625 to 2.5 ns after each test clock edge
-     - change 2.5 to 10 ns after the edge
-   * - scan outputs (bits 0 and 1 of each output link)
-     - valid 20 ns after their group's edge, held 4 ns after it
-     - valid 20 ns after the edge, held 4 ns after it
-   * - ``spi_miso``, ``irq``, bits 2 and 3 of each output link
-     - valid 20 ns after the edge of group 0, 1 and 2 in turn, held 4 ns after it
-     - valid 20 ns after the edge, held 4 ns after it
-
-In shift every register changes only on its own group's edge, so each pin that belongs to one group
-is timed in that group's 50 ns cycle. ``rst_n`` is held high while shifting and is timed like the
-other inputs in capture.
+Scan and memory BIST are run as the Conduit-DPS test procedure gives them, with the pin states of
+each mode and the tester's timing.

@@ -482,7 +482,7 @@ pad about 2.8 ns after the ``clk_core`` edge. So each output pad is driven throu
 delay cells (up to ten of about 0.3 ns each at the fast corner), and ``tx_clk`` takes one cell more
 than the longest link chain, so that clock and data still arrive together at the framer. In shift the
 asynchronous inputs reach their synchronizers through delay cells for the same reason. The tester's
-timing is given in the interface document, under the test procedure.
+timing is given in the test procedure.
 
 Clock tree. The core clock runs from the corner pad as a planned trunk to a root near the core
 centre, where the four group clock gates, the divider and the phase counter sit, and balanced
