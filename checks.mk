@@ -54,11 +54,11 @@ VERILATOR_FLAGS = --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -DFU
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
 VERILATOR_MODELS = $(CELL_MODELS) tests/scan_flush/sg13g2_clock_gates.v $(SRAM_MODELS)
 
-.PHONY: checks simulation-netlist reset-x scan-flush netlist-bist scan-chains procedure-figures latency report-clocks report-hold \
-  report-shift-ir \
+.PHONY: checks simulation-netlist reset-x scan-flush netlist-bist procedure-check scan-chains procedure-figures latency \
+  report-clocks report-hold report-shift-ir \
   report-bist-timing
 
-checks: reset-x latency scan-flush netlist-bist report-clocks report-hold report-shift-ir report-bist-timing
+checks: reset-x latency scan-flush netlist-bist procedure-check report-clocks report-hold report-shift-ir report-bist-timing
 
 # Reset X in four-state Icarus. Icarus cannot index the selector's two-dimensional packed arrays
 # with a variable, so the RTL is read through yosys-slang and simulated as elaborated.
@@ -117,6 +117,20 @@ netlist-bist: simulation-netlist $(BIST_DIR)/obj/Vnetlist_bist_tb
 	$(BIST_DIR)/obj/Vnetlist_bist_tb +trace=$(BIST_DIR)/pins.trace > $(BIST_DIR)/netlist_bist.log 2>&1; \
 	  cat $(BIST_DIR)/netlist_bist.log
 	@grep -q "^NETLIST BIST PASS" $(BIST_DIR)/netlist_bist.log || { echo "NETLIST BIST FAIL: see $(BIST_DIR)/netlist_bist.log"; exit 1; }
+
+# The scan flush and netlist BIST benches against the test procedure, from their pin traces
+PROCEDURE_DOC ?= $(CURDIR)/doc/test_procedure.rst
+SCAN_TRACE    ?= $(SCAN_DIR)/pins.trace
+BIST_TRACE    ?= $(BIST_DIR)/pins.trace
+PROCEDURE_DIR  = $(CHECKS_BUILD)/procedure/$(SIM_NAME)
+
+procedure-check: scan-flush netlist-bist
+	mkdir -p $(PROCEDURE_DIR)
+	$(PYTHON) tests/procedure/check_procedure.py --procedure $(PROCEDURE_DOC) --include-dir $(CURDIR)/doc \
+	  --scan-trace $(SCAN_TRACE) --bist-trace $(BIST_TRACE) > $(PROCEDURE_DIR)/check.log 2>&1; \
+	  status=$$?; cat $(PROCEDURE_DIR)/check.log; \
+	  if [ $$status -ne 0 ] && ! grep -q "^PROCEDURE FAIL" $(PROCEDURE_DIR)/check.log; then \
+	    echo "PROCEDURE FAIL: the check stopped, see $(PROCEDURE_DIR)/check.log"; fi; exit $$status
 
 # Scan chain description for the hand-off, traced from the final database or from NETLIST
 CHAIN_LIST ?= $(CURDIR)/build/flow/handoff/conduit_dps.chains
