@@ -53,10 +53,10 @@ the `make signoff` run of the second pass.
 | `rtl/` | SystemVerilog, one module per file; `conduit_dps` (pad ring) over `dps_core` |
 | `tb/` | self-checking top-level testbench, nine runs |
 | `model/` | Python reference model and the generator of the workload vectors in `tests/cases/` |
-| `tests/` | the project's own checks (scan flush, four-state reset, netlist BIST, latency), planted faults, check inputs |
+| `tests/` | the project's own checks (scan flush, four-state reset, netlist BIST, latency, test procedure), planted faults, check inputs |
 | `flow/` | constraints by mode (`flow/sdc/`), the flow configuration and one Tcl script per job |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification (`plan.rst`), interface, design review, integration notes |
+| `doc/` | specification (`plan.rst`), interface, test procedure, design review, integration notes |
 | `runs/` | run table, run records and pictures |
 
 ## Tools
@@ -74,6 +74,9 @@ SG13G2 kit in `$PDK_ROOT`. No file of the kit is copied into the repository.
 | `make flow` | synthesis to the final GDS with seal ring and fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC into `build/flow/handoff/` |
 | `make checks` | the project's own checks on the latest database |
+| `make scan-chains` | the scan chain description of the final database into `build/flow/handoff/` |
+| `make procedure-check` | the scan flush and netlist BIST against the test procedure |
+| `make procedure-figures FIGURES_RUN=...` | the chain table and BIST run times of the test procedure from one named run |
 | `make signoff` | the whole rebuild from a clean checkout, hand-off views, `signoff run` and `make checks` |
 
 `make handoff` writes its SPEF from the flow's one set of extraction rules at every corner, and
