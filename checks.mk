@@ -63,11 +63,12 @@ VERILATOR_FLAGS = --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -DFU
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
 VERILATOR_MODELS = $(CELL_MODELS) tests/scan_flush/sg13g2_clock_gates.v $(SRAM_MODELS)
 
-.PHONY: checks simulation-netlist reset-x scan-flush netlist-bist latency report-clocks report-hold report-shift-ir \
-  report-bist-timing report-held-nets check-top-layer pin-list check-pins pinout-doc
+.PHONY: checks simulation-netlist reset-x scan-flush netlist-bist procedure-check scan-chains procedure-figures latency \
+  report-clocks report-hold report-shift-ir report-bist-timing report-held-nets check-top-layer pin-list check-pins \
+  pinout-doc
 
-checks: reset-x latency scan-flush netlist-bist report-clocks report-hold report-shift-ir report-bist-timing \
-  report-held-nets check-top-layer check-pins
+checks: reset-x latency scan-flush netlist-bist procedure-check report-clocks report-hold report-shift-ir \
+  report-bist-timing report-held-nets check-top-layer check-pins
 
 # Reset X in four-state Icarus. Icarus cannot index the selector's two-dimensional packed arrays
 # with a variable, so the RTL is read through yosys-slang and simulated as elaborated.
@@ -98,9 +99,9 @@ simulation-netlist:
 	@test -n "$(SIM_SOURCE)" || { echo "FAIL: no NETLIST given and no database in $(RESULTS)"; exit 1; }
 
 $(SCAN_DIR)/obj/Vscan_flush_tb: $(SIM_NETLIST) $(CELL_MODELS) tests/scan_flush/scan_flush_tb.sv \
-  tests/scan_flush/sg13g2_clock_gates.v
+  tests/scan_flush/sg13g2_clock_gates.v tests/procedure/pin_trace.svh
 	mkdir -p $(SCAN_DIR)
-	verilator $(VERILATOR_FLAGS) --trace --trace-underscore --top-module scan_flush_tb -Mdir $(SCAN_DIR)/obj \
+	verilator $(VERILATOR_FLAGS) --trace --trace-underscore --top-module scan_flush_tb -Itests/procedure -Mdir $(SCAN_DIR)/obj \
 	  tests/scan_flush/scan_flush_tb.sv $(SIM_NETLIST) $(VERILATOR_MODELS) > $(SCAN_DIR)/verilator.log 2>&1 \
 	  || { tail -5 $(SCAN_DIR)/verilator.log; echo "SCAN FLUSH FAIL: $(SIM_NETLIST) does not build"; exit 1; }
 
@@ -108,7 +109,7 @@ scan-flush: simulation-netlist $(SCAN_DIR)/obj/Vscan_flush_tb
 	$(PYTHON) tests/scan_flush/scan_chains.py $(SIM_NETLIST) > $(SCAN_DIR)/chains.args \
 	  || { echo "SCAN FLUSH FAIL: chains of $(SIM_NETLIST) do not trace"; exit 1; }
 	$(SCAN_DIR)/obj/Vscan_flush_tb $$(cat $(SCAN_DIR)/chains.args) +activity=$(SCAN_DIR)/shift_dump.vcd \
-	  > $(SCAN_DIR)/scan_flush.log 2>&1; cat $(SCAN_DIR)/scan_flush.log
+	  +trace=$(SCAN_DIR)/pins.trace > $(SCAN_DIR)/scan_flush.log 2>&1; cat $(SCAN_DIR)/scan_flush.log
 	grep -v '^[br]' $(SCAN_DIR)/shift_dump.vcd > $(SCAN_DIR)/shift.vcd
 	@grep -q "^SCAN FLUSH PASS" $(SCAN_DIR)/scan_flush.log || { echo "SCAN FLUSH FAIL: see $(SCAN_DIR)/scan_flush.log"; exit 1; }
 
@@ -116,15 +117,50 @@ scan-flush: simulation-netlist $(SCAN_DIR)/obj/Vscan_flush_tb
 BIST_DIR = $(CHECKS_BUILD)/netlist_bist/$(SIM_NAME)
 
 $(BIST_DIR)/obj/Vnetlist_bist_tb: $(SIM_NETLIST) $(CELL_MODELS) tests/netlist_bist/netlist_bist_tb.sv \
-  tests/latency/chip_driver.svh tests/scan_flush/sg13g2_clock_gates.v
+  tests/latency/chip_driver.svh tests/scan_flush/sg13g2_clock_gates.v tests/procedure/pin_trace.svh
 	mkdir -p $(BIST_DIR)
-	verilator $(VERILATOR_FLAGS) --top-module netlist_bist_tb -Itests/latency -Mdir $(BIST_DIR)/obj \
+	verilator $(VERILATOR_FLAGS) --top-module netlist_bist_tb -Itests/latency -Itests/procedure -Mdir $(BIST_DIR)/obj \
 	  tests/netlist_bist/netlist_bist_tb.sv $(SIM_NETLIST) $(VERILATOR_MODELS) > $(BIST_DIR)/verilator.log 2>&1 \
 	  || { tail -5 $(BIST_DIR)/verilator.log; echo "NETLIST BIST FAIL: $(SIM_NETLIST) does not build"; exit 1; }
 
 netlist-bist: simulation-netlist $(BIST_DIR)/obj/Vnetlist_bist_tb
-	$(BIST_DIR)/obj/Vnetlist_bist_tb > $(BIST_DIR)/netlist_bist.log 2>&1; cat $(BIST_DIR)/netlist_bist.log
+	$(BIST_DIR)/obj/Vnetlist_bist_tb +trace=$(BIST_DIR)/pins.trace > $(BIST_DIR)/netlist_bist.log 2>&1; \
+	  cat $(BIST_DIR)/netlist_bist.log
 	@grep -q "^NETLIST BIST PASS" $(BIST_DIR)/netlist_bist.log || { echo "NETLIST BIST FAIL: see $(BIST_DIR)/netlist_bist.log"; exit 1; }
+
+# The scan flush and netlist BIST benches against the test procedure, from their pin traces
+PROCEDURE_DOC ?= $(CURDIR)/doc/test_procedure.rst
+SCAN_TRACE    ?= $(SCAN_DIR)/pins.trace
+BIST_TRACE    ?= $(BIST_DIR)/pins.trace
+PROCEDURE_DIR  = $(CHECKS_BUILD)/procedure/$(SIM_NAME)
+
+procedure-check: scan-flush netlist-bist
+	mkdir -p $(PROCEDURE_DIR)
+	$(PYTHON) tests/procedure/check_procedure.py --procedure $(PROCEDURE_DOC) --include-dir $(CURDIR)/doc \
+	  --scan-trace $(SCAN_TRACE) --bist-trace $(BIST_TRACE) > $(PROCEDURE_DIR)/check.log 2>&1; \
+	  status=$$?; cat $(PROCEDURE_DIR)/check.log; \
+	  if [ $$status -ne 0 ] && ! grep -q "^PROCEDURE FAIL" $(PROCEDURE_DIR)/check.log; then \
+	    echo "PROCEDURE FAIL: the check stopped, see $(PROCEDURE_DIR)/check.log"; fi; exit $$status
+
+# Scan chain description for the hand-off, traced from the final database or from NETLIST
+CHAIN_LIST ?= $(CURDIR)/build/flow/handoff/conduit_dps.chains
+
+scan-chains: simulation-netlist $(SIM_NETLIST)
+	@test -n "$(NETLIST)" || test "$(SIM_NAME)" = 6_final || \
+	  { echo "SCAN CHAINS FAIL: no final database in $(RESULTS) (NETLIST=...)"; exit 1; }
+	rm -f $(CHAIN_LIST)
+	mkdir -p $(dir $(CHAIN_LIST))
+	$(PYTHON) tests/scan_flush/scan_chains.py $(SIM_NETLIST) --source $(SIM_SOURCE) --description $(CHAIN_LIST) > /dev/null \
+	  || { echo "SCAN CHAINS FAIL: chains of $(SIM_NETLIST) do not trace"; exit 1; }
+	grep ^CHAIN $(CHAIN_LIST)
+
+# Chain table, shift count and BIST run times of the test procedure, from one named run
+FIGURES_RUN ?=
+
+procedure-figures: scan-chains netlist-bist
+	@test -n "$(FIGURES_RUN)" || { echo "PROCEDURE FIGURES FAIL: name the run (FIGURES_RUN=...)"; exit 1; }
+	$(PYTHON) tests/procedure/procedure_figures.py --chains $(CHAIN_LIST) --bist-log $(BIST_DIR)/netlist_bist.log \
+	  --run "$(FIGURES_RUN)" --output doc/test_procedure_figures.inc
 
 # Latency in Verilator, on the RTL or on NETLIST
 LATENCY_DIR    = $(CHECKS_BUILD)/latency/$(if $(NETLIST),$(SIM_NAME),$(RTL_NAME))

@@ -196,7 +196,9 @@ see the same load, because a difference shifts the data window against the clock
 Test access
 ===========
 
-Scan, capture and memory BIST are run as the :doc:`test_procedure` describes.
+Scan, capture and memory BIST are run as the :doc:`test_procedure` describes. Scan needs the link
+pads, ``test_mode``, ``scan_en``, ``rst_n`` and ``clk_core`` on the tester, and memory BIST the SPI
+pins with both receive clocks running.
 
 Hand-off views
 ==============

@@ -482,7 +482,7 @@ pad about 2.8 ns after the ``clk_core`` edge. So each output pad is driven throu
 delay cells (up to ten of about 0.3 ns each at the fast corner), and ``tx_clk`` takes one cell more
 than the longest link chain, so that clock and data still arrive together at the framer. In shift the
 asynchronous inputs reach their synchronizers through delay cells for the same reason. The tester's
-timing is given in the interface document, under the test procedure.
+timing is given in the test procedure.
 
 The same chains bound the functional timing of ``spi_miso`` and ``irq``. Their path must take at
 least 4.5 ns from the test clock edge at the fast corner, and every cell on it, the pad included,
