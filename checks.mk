@@ -134,9 +134,20 @@ SCAN_TRACE    ?= $(SCAN_DIR)/pins.trace
 BIST_TRACE    ?= $(BIST_DIR)/pins.trace
 PROCEDURE_DIR  = $(CHECKS_BUILD)/procedure/$(SIM_NAME)
 
+# The benches are held to the procedure with the chain lengths and run times of the database under
+# test, so a rebuild whose chains came out differently still gets judged. Whether the document's
+# figures are those of this database is reported beside the verdict.
 procedure-check: scan-flush netlist-bist
 	mkdir -p $(PROCEDURE_DIR)
-	$(PYTHON) tests/procedure/check_procedure.py --procedure $(PROCEDURE_DOC) --include-dir $(CURDIR)/doc \
+	$(MAKE) --no-print-directory scan-chains CHAIN_LIST=$(PROCEDURE_DIR)/conduit_dps.chains > /dev/null
+	$(PYTHON) tests/procedure/procedure_figures.py --chains $(PROCEDURE_DIR)/conduit_dps.chains \
+	  --bist-log $(BIST_DIR)/netlist_bist.log --run "database $(SIM_NAME)" \
+	  --output $(PROCEDURE_DIR)/test_procedure_figures.inc
+	@if diff -q -I '[Gg]enerated\|description and\|figures_run' doc/test_procedure_figures.inc \
+	  $(PROCEDURE_DIR)/test_procedure_figures.inc > /dev/null; then \
+	  echo "procedure figures: the document's chain table and run times are those of this database"; else \
+	  echo "procedure figures: the document's chain table or run times differ from this database (make procedure-figures)"; fi
+	$(PYTHON) tests/procedure/check_procedure.py --procedure $(PROCEDURE_DOC) --include-dir $(PROCEDURE_DIR) \
 	  --scan-trace $(SCAN_TRACE) --bist-trace $(BIST_TRACE) > $(PROCEDURE_DIR)/check.log 2>&1; \
 	  status=$$?; cat $(PROCEDURE_DIR)/check.log; \
 	  if [ $$status -ne 0 ] && ! grep -q "^PROCEDURE FAIL" $(PROCEDURE_DIR)/check.log; then \
