@@ -24,6 +24,18 @@ foreach list $::env(ECO_PINS) {
   }
   close $file
 }
+# tx_link is timed against tx_clk in functional mode, so the forwarded clock takes as many cells
+# as the longest added link chain and the links keep their setup
+set link_cells 0
+dict for {port cells} $wanted {
+  if {[string match tx_link* $port]} {
+    set link_cells [expr {max($link_cells, $cells)}]
+  }
+}
+if {$link_cells} {
+  dict set wanted tx_clk $link_cells
+}
+
 if {[dict size $wanted] == 0} {
   utl::info FLW 992 "No output short of hold: the routed database stands."
   exit

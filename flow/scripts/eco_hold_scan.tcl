@@ -23,10 +23,10 @@ exec sed -i "s/^\\*C_UNIT 1 PF/*C_UNIT $::env(ECO_CAP_SCALE) PF/" $spef
 read_spef $spef
 
 # In functional mode at the slow corner the scan only reports the setup slack that the chains
-# leave at the output bounds
+# leave at the output bounds and against tx_clk
 if {$::env(TEST_MODE) eq "func"} {
-  foreach path [find_timing_paths -path_delay max -to [get_ports {spi_miso irq}] -endpoint_path_count 1 \
-      -group_path_count 10] {
+  foreach path [find_timing_paths -path_delay max -to [all_outputs] -endpoint_path_count 1 \
+      -group_path_count 100 -slack_max 1.0] {
     utl::info FLW 996 [format "%s: setup slack %.3f ns in func at %s" \
       [get_full_name [get_property $path endpoint]] [get_property $path slack] $::env(CORNERS)]
   }
