@@ -99,7 +99,7 @@ $(ECO_HOLD): $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold_scan.tcl flow/scr
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_PINS=$(call eco_pins,before,$$mode) \
 	    RUN_LOG_NAME_STEM=5_4_eco_scan_$$mode > /dev/null || exit 1; \
 	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_apply.tcl CORNERS=fast \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_apply.tcl CORNERS=fast ECO_RCX_RULES=$(ECO_RCX_RULES) \
 	  ECO_PINS="$(foreach mode,$(ECO_MODES),$(call eco_pins,before,$(mode)))" RUN_LOG_NAME_STEM=5_5_eco_apply > /dev/null
 	for mode in $(ECO_MODES); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=fast TEST_MODE=$$mode \

@@ -86,6 +86,38 @@ foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 || ref
   }
 }
 
+# A register that CTS hung on an upper net of a tree, far from that net's driver, gets a leaf
+# buffer of its own. One such register, 555 um from its driver, saw 200 ps of clock slew at the
+# typical corner against sign-off's 150 ps, and one at 432 um stayed under it.
+foreach net [[ord::get_db_block] getNets] {
+  if {![string match clknet_* [$net getName]] || [string match clknet_leaf* [$net getName]]} {
+    continue
+  }
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 250.0]} {
+      insert_buffer -load_pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] \
+        -buffer_cell $::env(CLOCK_LEAF_BUFFER) -buffer_name clock_leaf -net_name clock_leaf_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      utl::info FLW 966 "[[$sink getInst] getName]: leaf buffer of its own, [ord::dbu_to_microns \
+        [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] um from its tree driver."
+    }
+  }
+}
+
 # The receive test muxes take their group clock at the top of the group tree, not from a leaf,
 # because the receive tree below them would otherwise make their shift group late
 foreach mux [get_cells {u_core.u_clocking.u_rxa_mux.u_mux u_core.u_clocking.u_rxb_mux.u_mux}] {

@@ -60,6 +60,24 @@ proc driver {iterm} {
   return NULL
 }
 
+# Wire of every net, as a count of its path elements, to find the nets that the router changed
+proc wire_sizes {} {
+  set sizes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    set size 0
+    if {$wire ne "NULL"} {
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      while {[$decoder next] != 7} {
+        incr size
+      }
+    }
+    dict set sizes [$net getName] $size
+  }
+  return $sizes
+}
+
 remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
@@ -110,13 +128,65 @@ foreach net [lsort -unique $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set before [wire_sizes]
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# The router also reworks wires of nets that the ECO did not touch, and on a clock trunk net it
+# left a piece that extraction found open. Every such net is routed again from scratch.
+set rerouted [lsort -unique [lmap net $touched {$net getName}]]
+for {set round 0} {$round < 3} {incr round} {
+  set after [wire_sizes]
+  set changed {}
+  dict for {name size} $after {
+    if {[lsearch -exact -sorted $rerouted $name] < 0 && [dict exists $before $name] &&
+        [dict get $before $name] != $size} {
+      lappend changed $name
+    }
+  }
+  if {![llength $changed]} {
+    break
+  }
+  utl::info FLW 997 "Routed again: [join $changed {, }]."
+  global_route -start_incremental
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set before [wire_sizes]
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  set rerouted [lsort -unique [concat $rerouted $changed]]
+}
+if {$round == 3} {
+  utl::error FLW 998 "The router still changes untouched nets after three rounds."
+}
 if {[check_antennas]} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Every driver must be extracted whole, as sign-off's parasitics check wants it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_5_eco.spef
+write_spef $spef
+read_spef $spef
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+file delete $spef
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  utl::error FLW 999 "No parasitic annotation report after the ECO."
+}
+if {$partial} {
+  set listed [string range $annotation [string first "partially unannotated" $annotation] end]
+  utl::error FLW 999 "$partial drivers are only partly extracted after the ECO:\
+    [join [lrange [split $listed "\n"] 1 6] { }]"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
