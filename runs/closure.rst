@@ -1,0 +1,86 @@
+Closure pass: test-mode output hold, BIST enable slew, clock skew and the hold ECO
+===================================================================================
+
+The release run of the second pass (commit 91400fb) ended with two misses of sign-off and one of
+our clock report: output hold in shift at the fast corner on ``spi_miso`` and ``irq``, slew on the
+BIST enable pins of the link 0 SRAM, and the core skew with the output clock divider counted as a
+sink. This pass found the cause of each on that database, changed the flow, tried the changes in
+two trial runs, and rebuilt everything once with ``make signoff`` from a clean checkout (the
+release run of release 1.0, below). The RTL did not change.
+
+Output hold in shift
+--------------------
+
+Sign-off's worst path ended at the pad through six delay cells and one ``sg13g2_buf_1``::
+
+    output_hold12223/X (sg13g2_buf_1)            0.1779    2.8360 v
+    u_pad_spi_miso/pad (sg13g2_IOPadOut30mA)     1.4428    4.2788 v
+    -0.1930   slack (VIOLATED)
+
+On the database of the clock tree the same chain had nine delay cells on ``spi_miso`` and ten on
+``irq``, with 0.53 and 0.71 ns in hand. The repair at global route took three cells out of each
+chain and turned one into a buffer, because the chains also carry the functional bound on these
+pins, 13 ns at the slow corner, and met it with 0.1 ns at most. The two corners pull apart: the
+chain must take 4.5 ns after the test clock edge at the fast corner, and every cell on it, the pad
+included, is 2.5 to 3 times slower at the slow corner (``irq``: 4.44 ns fast against 12.88 ns slow
+on the release database). A 13 ns bound leaves no room for both, so the functional bound is now two
+core cycles (14.28 ns), which still keeps MISO within the 3 to 7 core cycles that the interface
+states. The test-mode step keeps 0.15 ns on the outputs, where its placement estimate came within
+0.03 ns of sign-off once the removed cells are allowed for, and 0.5 ns on the inputs as before, and
+it marks its cells ``dont_touch`` so that later repairs keep them.
+
+The ECO stage then scans each test mode at the fast corner on the routed database and puts delay
+cells in front of the pads that are short of 0.1 ns, with incremental global and detailed routing.
+Its timer first read 0.4 ns worse than sign-off. Annotated straight from the extractor, the
+coupling capacitance was left out; written to SPEF and read back, it came within 0.05 ns; with the
+capacitance scaled by 0.88, as sign-off scales it at the fast corner (1.12 at the slow one), it
+gave sign-off's -0.193 and -0.032 ns to the picosecond. The same scaling now goes into every repair
+session of the flow (``corner_rc.tcl``). On a copy of the release database the ECO added two cells
+on ``spi_miso`` and one on ``irq``; the flow's own timer then read +0.282 ns (shift) and +0.304 ns
+(capture) of output hold at the fast corner and +0.668 ns of setup on ``spi_miso`` at the slow one.
+
+The router of the ECO session also reworked a clock trunk net that the ECO had not touched, and
+left it partly open (sign-off's parasitics check: ``1 of 24754 loaded nets have no or partial
+parasitics ... clock_trunk_net_210564``). The same net came out the same way in both trial runs.
+The ECO now routes every such net again from scratch, and it stops when any driver is only partly
+extracted; that check failed on the trial database and passed once the net was routed again.
+Where the ECO lengthens a link output, ``tx_clk`` gets as many cells as the longest added chain,
+so that the links keep their functional setup against it.
+
+BIST enable slew
+----------------
+
+The collar's enable register drives ``A_BIST_EN``, ``B_BIST_EN`` and one scan input with the
+weakest flop, from 100 to 250 um away. Functional mode holds these nets by case analysis, and the
+flow's SDC held them too, so the repair after the clock tree (which lifts the case analysis) saw
+them only on the placement estimate, and the repairs at global route did not see them at all. The
+flow SDC now releases the BIST enable registers, as it released ``scan_en``, and each collar's
+enable register is placed beside its macro's BIST_EN pins before the tree.
+
+Sign-off checks no capacitance or fanout on a pin that the constraints hold constant, so a new
+report (``make report-held-nets``) lifts the case analysis and reads slew, capacitance and fanout
+of every held net and its buffer tree (``test_mode``, ``scan_en``, the BIST enables and the four
+shift group enables) at the three corners on sign-off's parasitics. On the release database it
+failed::
+
+    HELD NETS slow_1p08V_125C FAIL: u_core.g_link[0].u_buffer.u_collar.bist_enable max_slew slack
+      -0.0299; net10682 max_fanout slack -4
+
+``net10682`` is a buffer of the controller's enable that drives 12 collar inputs, which sign-off
+never saw. On the first trial run all 980 held nets passed at every corner.
+
+Clock skew
+----------
+
+The clock report now takes the skew of a domain over its data sinks, prints the output clock
+divider and the phase counter on lines of their own, and reports the core and ``clk_out`` leaves
+together (``runs/clock_report.rst``). On the release database the core skew over its data sinks is
+0.451 ns, so the core tree needed no third attempt, but the core and ``clk_out`` leaves together
+spread 0.622 ns: routed, the ``clk_out`` leaves ended 0.47 ns before the core median, where the
+placement estimate had them 0.1 ns before it. The balance step now delays the top of the output
+clock tree to the core target as well.
+
+The first trial run also failed sign-off's clock slew at the typical corner on one register
+(200.58 ps against 150). The tree builder had hung it on an upper net of the receive tree, 555 um
+from that net's driver. A register more than 250 um from its tree driver now gets a leaf buffer of
+its own (35 registers on the trial run's tree).
