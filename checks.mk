@@ -132,7 +132,8 @@ latency: $(LATENCY_DIR)/obj/Vlatency_tb
 	@grep -q "^LATENCY PASS" $(LATENCY_DIR)/latency.log || { echo "LATENCY FAIL: see $(LATENCY_DIR)/latency.log"; exit 1; }
 
 # OpenROAD reports, each on one database at the slow corner (IR drop at the typical one)
-REPORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC_DIR=$(CURDIR)/flow/sdc RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+REPORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC_DIR=$(CURDIR)/flow/sdc RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef
 report_dir = $(CHECKS_BUILD)/reports/$(notdir $(basename $(1)))
 
 # A script that stops before its verdict (a crash, an error or a missing file) still fails
@@ -168,7 +169,7 @@ report-shift-ir:
 	$(REPORT_ENV) ODB=$(ODB_PLACED) LIBERTY="$(TYP_LIBERTY)" ACTIVITY=$(ACTIVITY) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
 	  REPORT_DIR=$(call report_dir,$(ODB_PLACED)) $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) \
 	  flow/scripts/report_shift_ir.tcl > $(call report_dir,$(ODB_PLACED))/shift_ir.log 2>&1; status=$$?; \
-	  grep -E "^(activity from|Total  |VDD|VSS|SHIFT IR)" $(call report_dir,$(ODB_PLACED))/shift_ir.log; \
+	  grep -E "^(activity from|registers toggling|Total  |core power|VDD|VSS|SHIFT IR)" $(call report_dir,$(ODB_PLACED))/shift_ir.log; \
 	  $(call stopped,$(call report_dir,$(ODB_PLACED))/shift_ir.log,SHIFT IR)
 
 report-bist-timing:
@@ -179,3 +180,4 @@ report-bist-timing:
 	  > $(call report_dir,$(ODB_PLACED))/bist_timing.log 2>&1; status=$$?; \
 	  grep -E "^(clocks|no clock|collar|u_core\.[^ ]+ +[AB]_CLK|BIST TIMING)" $(call report_dir,$(ODB_PLACED))/bist_timing.log; \
 	  $(call stopped,$(call report_dir,$(ODB_PLACED))/bist_timing.log,BIST TIMING)
+

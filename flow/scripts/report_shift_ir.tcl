@@ -1,108 +1,214 @@
-# Static IR drop of the scan shift workload, fed from the core supply pads
+# Static IR drop fed from the core supply pads, on the shift workload or on a table of instance power
 
-set limit_pct 1.6
 set supply 1.2
+set run [expr {[info exists ::env(RUN_NAME)] ? $::env(RUN_NAME) : "shift_ir"}]
+set scale [expr {[info exists ::env(POWER_SCALE)] ? $::env(POWER_SCALE) : 1.0}]
+set omitted [expr {[info exists ::env(OMIT_PADS)] ? $::env(OMIT_PADS) : {}}]
 
 read_db $::env(ODB)
-foreach liberty $::env(LIBERTY) {
-  read_liberty $liberty
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc $::env(SDC_DIR)/shift.sdc
-set_propagated_clock [all_clocks]
-
-# Generated clocks get their periods at the first timing update, which read_vcd compares against
-report_checks -group_path_count 1 > /dev/null
-
-# Parasitics: extracted once routed, estimated from placement before
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(REPORT_DIR) shift_ir.spef]
-  write_spef $spef
-  read_spef $spef
-} else {
-  estimate_parasitics -placement
-}
 
-# Activity of the random-load shift from the scan flush bench. A dump from another netlist would
-# leave most pins at the default activity, so 95% of them must come from the dump.
-read_vcd -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
-report_activity_annotation
-set pins [get_pins -hierarchical *]
-set from_dump 0
-foreach pin $pins {
-  if {[lindex [get_property $pin activity] 2] eq "vcd"} {
-    incr from_dump
-  }
-}
-set annotated_pct [expr {100.0 * $from_dump / max(1, [llength $pins])}]
-puts [format "activity from the dump on %d of %d pins (%.1f%%)" $from_dump [llength $pins] $annotated_pct]
-if {$annotated_pct < 95.0} {
-  puts [format "SHIFT IR FAIL: %.1f%% of the pins annotated from %s" $annotated_pct $::env(ACTIVITY)]
-  exit 1
-}
-report_power
-
-# The pads' own supply current is left out, as in the functional analysis
+# Instances by name as the power reports print them, without the escapes of the database
+set instances [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isPad]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0
-  }
+  dict set instances [string map {\\ {}} [$inst getName]] $inst
 }
 
-# One source per core supply pad, an 80 um square on the middle of its edge that faces the core.
-# The solver feeds the TopMetal2 nodes inside it, or the nearest one where none is.
-proc pad_sources {pattern voltage path} {
+if {[info exists ::env(POWER_TABLE)]} {
+  # Power per instance from a table with the total in watts in its last column. Every instance of
+  # the database must be in it, so that a table of another netlist fails here.
+  set watts [dict create]
+  set file [open $::env(POWER_TABLE)]
+  gets $file
+  while {[gets $file line] >= 0} {
+    set fields [split $line \t]
+    set name [lindex $fields 0]
+    set total [lindex $fields end]
+    if {![dict exists $instances $name] || ![string is double -strict $total]} {
+      puts "SHIFT IR FAIL: $::env(POWER_TABLE) line names no instance or no power: $line"
+      exit 1
+    }
+    dict set watts $name $total
+  }
+  close $file
+  set missing [expr {[dict size $instances] - [dict size $watts]}]
+  if {$missing != 0} {
+    puts "SHIFT IR FAIL: $missing instances of the database are not in $::env(POWER_TABLE)"
+    exit 1
+  }
+  puts [format "power from %s on %d instances" $::env(POWER_TABLE) [dict size $watts]]
+} else {
+  foreach liberty $::env(LIBERTY) {
+    read_liberty $liberty
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_sdc $::env(SDC_DIR)/shift.sdc
+  set_propagated_clock [all_clocks]
+
+  # Generated clocks get their periods at the first timing update, which read_vcd compares against
+  report_checks -group_path_count 1 > /dev/null
+
+  # Parasitics: extracted once routed, estimated from placement before
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $::env(REPORT_DIR) $run.spef]
+    write_spef $spef
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
+
+  # Activity of the random-load shift from the scan flush bench. A dump from another netlist would
+  # leave most pins at the default activity, so 95% of them must come from the dump.
+  read_vcd -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
+  report_activity_annotation
+  set pins [get_pins -hierarchical *]
+  set from_dump 0
+  foreach pin $pins {
+    if {[lindex [get_property $pin activity] 2] eq "vcd"} {
+      incr from_dump
+    }
+  }
+  set annotated_pct [expr {100.0 * $from_dump / max(1, [llength $pins])}]
+  puts [format "activity from the dump on %d of %d pins (%.1f%%)" $from_dump [llength $pins] $annotated_pct]
+  if {$annotated_pct < 95.0} {
+    puts [format "SHIFT IR FAIL: %.1f%% of the pins annotated from %s" $annotated_pct $::env(ACTIVITY)]
+    exit 1
+  }
+  report_power
+
+  # Power of each instance, written out in the layout of the sign-off's power table
+  set watts [dict create]
+  set table [open [file join $::env(REPORT_DIR) ${run}_instances.tsv] w]
+  puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  foreach inst [sta::network_leaf_instances] {
+    set name [string map {\\ {}} [get_full_name $inst]]
+    set power [sta::instance_power $inst [sta::cmd_scene]]
+    dict set watts $name [lindex $power 3]
+    puts $table [join [list $name [get_property $inst ref_name] {*}$power] \t]
+  }
+  close $table
+
+  # Registers that toggle on each 12.5 ns edge of the test clock
+  set registers 0
+  set toggles 0.0
+  foreach inst [sta::network_leaf_instances] {
+    if {[string match sg13g2_sdf* [get_property $inst ref_name]]} {
+      foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin lib_pin_name] eq "Q"} {
+          incr registers
+          set toggles [expr {$toggles + [lindex [get_property $pin activity] 0]}]
+        }
+      }
+    }
+  }
+  set period [get_property [get_clocks clk_test] period]
+  puts [format "registers toggling per %.1f ns test clock edge: %.1f%% of %d" $period \
+    [expr {100.0 * $toggles * $period * 1e-9 / max(1, $registers)}] $registers]
+}
+
+# Instance power into the solver. The pads' own supply current is left out, as in the functional
+# analysis.
+set core_watts 0.0
+dict for {name inst} $instances {
+  set power 0.0
+  if {![[$inst getMaster] isPad] && [dict exists $watts $name]} {
+    set power [expr {$scale * [dict get $watts $name]}]
+  }
+  psm::set_inst_power $inst [sta::cmd_scene] $power
+  set core_watts [expr {$core_watts + $power}]
+}
+puts [format "core power %.2f mW, %.2f times the workload's" [expr {1000 * $core_watts}] $scale]
+
+# Grid resistances from the kit's technology LEF. The flow's set_layer_rc leaves its signal-wire
+# fits in the database (Metal1 at ten times the kit's sheet resistance, vias at a tenth), which
+# the solver would otherwise take.
+set tech [ord::get_db_tech]
+set kit_ohms [dict create]
+set layer ""
+set file [open $::env(TECH_LEF)]
+while {[gets $file line] >= 0} {
+  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set layer ""
+  } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    dict set kit_ohms $layer $ohms
+  }
+}
+close $file
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ni {ROUTING CUT}} {
+    continue
+  }
+  if {![dict exists $kit_ohms [$layer getName]]} {
+    puts "SHIFT IR FAIL: no resistance for [$layer getName] in $::env(TECH_LEF)"
+    exit 1
+  }
+  $layer setResistance [dict get $kit_ohms [$layer getName]]
+}
+
+# One source per core supply pad: its bond pad, whose TopMetal2 nodes the solver holds at the
+# supply. The pad cell's own metal between the bond pad and the core ring stays in the grid.
+proc pad_sources {pattern voltage omitted path} {
   set block [ord::get_db_block]
-  set die [$block getDieArea]
   set file [open $path w]
   set count 0
   foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} {
+    if {![string match $pattern [$inst getName]] || [$inst getName] in $omitted} {
       continue
     }
-    set box [$inst getBBox]
+    set bond [$block findInst IO_BOND_[$inst getName]]
+    if {$bond eq "NULL"} {
+      continue
+    }
+    set box [$bond getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set side [lindex [lsort -integer -index 1 [list \
-      [list west [expr {[$box xMin] - [$die xMin]}]] \
-      [list east [expr {[$die xMax] - [$box xMax]}]] \
-      [list south [expr {[$box yMin] - [$die yMin]}]] \
-      [list north [expr {[$die yMax] - [$box yMax]}]]]] 0 0]
-    switch $side {
-      west  { set x [$box xMax] }
-      east  { set x [$box xMin] }
-      south { set y [$box yMax] }
-      north { set y [$box yMin] }
-    }
-    puts $file [format "%.3f,%.3f,80.0,%s" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $voltage]
+    set line [format "%.3f,%.3f,%.3f" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [$box getDX]]]
+    puts $file "$line,$voltage"
+    puts "source [$inst getName] at $line"
     incr count
   }
   close $file
   return $count
 }
 
+# A pad left out must be a core supply pad
+foreach name $omitted {
+  if {![string match {u_pad_v[ds][ds]_*} $name] || [$block findInst $name] eq "NULL"} {
+    puts "SHIFT IR FAIL: $name in OMIT_PADS is not a core supply pad"
+    exit 1
+  }
+}
+
+# The limit is 2% at 1.25 times the workload's power, so it scales with the power analysed. A run
+# with a pad left out or on another workload's power is a what-if, which only reports, and so is
+# any run under REPORT_ONLY.
+set limit_pct [expr {1.6 * $scale}]
+set what_if [expr {[llength $omitted] > 0 || [info exists ::env(POWER_TABLE)] || [info exists ::env(REPORT_ONLY)]}]
 set failures {}
 foreach {net pattern} {VDD u_pad_vdd_* VSS u_pad_vss_*} {
   set voltage [expr {$net eq "VDD" ? $supply : 0.0}]
-  set sources [file join $::env(REPORT_DIR) shift_ir_$net.vsrc]
-  set pads [pad_sources $pattern $voltage $sources]
-  if {$pads != 4} {
-    lappend failures "$net has $pads supply pads, expected 4"
+  set sources [file join $::env(REPORT_DIR) ${run}_$net.vsrc]
+  set pads [pad_sources $pattern $voltage $omitted $sources]
+  set expected [expr {4 - [llength [lsearch -all -inline $omitted $pattern]]}]
+  if {$pads != $expected} {
+    lappend failures "$net has $pads supply pads with a bond pad, expected $expected"
     continue
   }
   set_pdnsim_net_voltage -net $net -voltage $voltage
-  set voltages [file join $::env(REPORT_DIR) shift_ir_$net.csv]
-  analyze_power_grid -net $net -vsrc $sources -voltage_file $voltages
+  set voltages [file join $::env(REPORT_DIR) ${run}_$net.csv]
+  set currents [file join $::env(REPORT_DIR) ${run}_$net.current.csv]
+  analyze_power_grid -net $net -vsrc $sources -voltage_file $voltages -enable_em -em_outfile $currents
 
   # Worst terminal of a standard cell or macro: lowest on VDD, highest on VSS
   set worst $voltage
@@ -122,15 +228,17 @@ foreach {net pattern} {VDD u_pad_vdd_* VSS u_pad_vss_*} {
   close $file
   set drop [expr {$net eq "VDD" ? $supply - $worst : $worst}]
   set drop_pct [expr {100.0 * $drop / $supply}]
-  puts [format "%s worst drop %.2f mV (%.2f%% of %.2f V) at %s" $net [expr {1000 * $drop}] $drop_pct $supply $worst_at]
-  if {$drop_pct > $limit_pct} {
+  puts [format "%s worst drop %.3f mV (%.3f%% of %.2f V) at %s" $net [expr {1000 * $drop}] $drop_pct $supply $worst_at]
+  if {!$what_if && $drop_pct > $limit_pct} {
     lappend failures [format "%s %.2f%% over %.1f%%" $net $drop_pct $limit_pct]
   }
 }
 
-if {[llength $failures] == 0} {
-  puts "SHIFT IR PASS: both rails within $limit_pct% at the shift workload's own power"
-} else {
+if {[llength $failures] > 0} {
   puts "SHIFT IR FAIL: [join $failures {; }]"
   exit 1
+} elseif {$what_if} {
+  puts "IR REPORT ONLY: [expr {[llength $omitted] ? "left out $omitted" : "every core supply pad bonded"}]"
+} else {
+  puts "SHIFT IR PASS: both rails within $limit_pct% at $scale times the shift workload's power"
 }
