@@ -55,7 +55,7 @@ VERILATOR_FLAGS = --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -DFU
 VERILATOR_MODELS = $(CELL_MODELS) tests/scan_flush/sg13g2_clock_gates.v $(SRAM_MODELS)
 
 .PHONY: checks simulation-netlist reset-x scan-flush netlist-bist latency report-clocks report-hold report-shift-ir \
-  report-bist-timing
+  report-bist-timing ir-runs ir-report
 
 checks: reset-x latency scan-flush netlist-bist report-clocks report-hold report-shift-ir report-bist-timing
 
@@ -181,3 +181,39 @@ report-bist-timing:
 	  grep -E "^(clocks|no clock|collar|u_core\.[^ ]+ +[AB]_CLK|BIST TIMING)" $(call report_dir,$(ODB_PLACED))/bist_timing.log; \
 	  $(call stopped,$(call report_dir,$(ODB_PLACED))/bist_timing.log,BIST TIMING)
 
+# IR drop reports of the hand-off, from one build folder: its sign-off output for the functional
+# workload, and runs of report_shift_ir.tcl on its final database for the shift workload and the
+# what-ifs (1.25 times the power, and the worst side's core supply pad left unbonded). The tables
+# and drop maps go to doc/ir and doc/img, which are committed.
+IR_BUILD   ?= $(CURDIR)/build
+IR_RUN     ?= release
+IR_COMMIT  ?=
+IR_SIGNOFF  = $(IR_BUILD)/signoff/conduit_dps
+IR_ODB      = $(IR_BUILD)/flow/results/6_final.odb
+IR_SCAN     = $(IR_BUILD)/checks/scan_flush/6_final
+IR_RUNS     = $(CHECKS_BUILD)/ir_report
+IR_INPUTS   = $(IR_ODB) $(IR_SCAN)/shift.vcd $(IR_SCAN)/scan_flush.log $(IR_SIGNOFF)/report.json \
+  $(IR_SIGNOFF)/power/instances.tsv $(IR_SIGNOFF)/ir/VDD.voltage.csv $(IR_SIGNOFF)/ir/VSS.voltage.csv
+
+ir_run = mkdir -p $(IR_RUNS)/$(1) && git describe --always --dirty > $(IR_RUNS)/$(1)/commit && \
+  $(REPORT_ENV) ODB=$(IR_ODB) LIBERTY="$(TYP_LIBERTY)" ACTIVITY=$(IR_SCAN)/shift.vcd ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
+  REPORT_DIR=$(IR_RUNS)/$(1) RUN_NAME=$(1) REPORT_ONLY=1 $(2) $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) \
+  flow/scripts/report_shift_ir.tcl > $(IR_RUNS)/$(1)/ir.log 2>&1 \
+  || { tail -3 $(IR_RUNS)/$(1)/ir.log; echo "IR REPORT FAIL: run $(1) stopped"; exit 1; }
+
+ir-runs:
+	@for file in $(IR_INPUTS); do test -f $$file || { echo "IR REPORT FAIL: $$file is missing"; exit 1; }; done
+	rm -rf $(IR_RUNS)
+	$(call ir_run,shift,)
+	$(call ir_run,shift_125,POWER_SCALE=1.25)
+	$(PYTHON) flow/scripts/ir_report.py side $(IR_RUNS)/shift > $(IR_RUNS)/shift/worst_side
+	$(call ir_run,shift_pad,OMIT_PADS="$$(cat $(IR_RUNS)/shift/worst_side)")
+	$(call ir_run,functional,POWER_TABLE=$(IR_SIGNOFF)/power/instances.tsv)
+	$(call ir_run,functional_125,POWER_TABLE=$(IR_SIGNOFF)/power/instances.tsv POWER_SCALE=1.25)
+	$(PYTHON) flow/scripts/ir_report.py side $(IR_RUNS)/functional > $(IR_RUNS)/functional/worst_side
+	$(call ir_run,functional_pad,POWER_TABLE=$(IR_SIGNOFF)/power/instances.tsv \
+	  OMIT_PADS="$$(cat $(IR_RUNS)/functional/worst_side)")
+
+ir-report: ir-runs
+	$(PYTHON) flow/scripts/ir_report.py report --signoff $(IR_SIGNOFF) --runs $(IR_RUNS) \
+	  --scan-log $(IR_SCAN)/scan_flush.log --run $(IR_RUN) --commit "$(IR_COMMIT)" --doc doc/ir --images doc/img
