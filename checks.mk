@@ -162,14 +162,22 @@ report-hold:
 ACTIVITY ?= $(CHECKS_BUILD)/scan_flush/$(notdir $(basename $(ODB_PLACED)))/shift.vcd
 ACTIVITY_SCOPE ?= scan_flush_tb/dut
 
+# Shift IR drop in two sessions: instance power from the dump, then the grid without the Liberty
+shift_power = $(REPORT_ENV) ODB=$(1) LIBERTY="$(TYP_LIBERTY)" ACTIVITY=$(2) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
+  POWER_TABLE=$(3) $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/report_shift_power.tcl
+
 report-shift-ir:
 	@test -f "$(ODB_PLACED)" || { echo "SHIFT IR FAIL: no placed database (ODB=...)"; exit 1; }
 	@test -f "$(ACTIVITY)" || { echo "SHIFT IR FAIL: no shift activity $(ACTIVITY); run make scan-flush first"; exit 1; }
 	mkdir -p $(call report_dir,$(ODB_PLACED))
-	$(REPORT_ENV) ODB=$(ODB_PLACED) LIBERTY="$(TYP_LIBERTY)" ACTIVITY=$(ACTIVITY) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
+	$(call shift_power,$(ODB_PLACED),$(ACTIVITY),$(call report_dir,$(ODB_PLACED))/shift_power.tsv) \
+	  > $(call report_dir,$(ODB_PLACED))/shift_power.log 2>&1; status=$$?; \
+	  grep -E "^(activity from|registers toggling|Total  |SHIFT IR)" $(call report_dir,$(ODB_PLACED))/shift_power.log; \
+	  $(call stopped,$(call report_dir,$(ODB_PLACED))/shift_power.log,SHIFT IR)
+	$(REPORT_ENV) ODB=$(ODB_PLACED) POWER_TABLE=$(call report_dir,$(ODB_PLACED))/shift_power.tsv \
 	  REPORT_DIR=$(call report_dir,$(ODB_PLACED)) $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) \
 	  flow/scripts/report_shift_ir.tcl > $(call report_dir,$(ODB_PLACED))/shift_ir.log 2>&1; status=$$?; \
-	  grep -E "^(activity from|registers toggling|Total  |core power|VDD|VSS|SHIFT IR)" $(call report_dir,$(ODB_PLACED))/shift_ir.log; \
+	  grep -E "^(core power|VDD|VSS|SHIFT IR)" $(call report_dir,$(ODB_PLACED))/shift_ir.log; \
 	  $(call stopped,$(call report_dir,$(ODB_PLACED))/shift_ir.log,SHIFT IR)
 
 report-bist-timing:
@@ -196,23 +204,27 @@ IR_INPUTS   = $(IR_ODB) $(IR_SCAN)/shift.vcd $(IR_SCAN)/scan_flush.log $(IR_SIGN
   $(IR_SIGNOFF)/power/instances.tsv $(IR_SIGNOFF)/ir/VDD.voltage.csv $(IR_SIGNOFF)/ir/VSS.voltage.csv
 
 ir_run = mkdir -p $(IR_RUNS)/$(1) && git describe --always --dirty > $(IR_RUNS)/$(1)/commit && \
-  $(REPORT_ENV) ODB=$(IR_ODB) LIBERTY="$(TYP_LIBERTY)" ACTIVITY=$(IR_SCAN)/shift.vcd ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
-  REPORT_DIR=$(IR_RUNS)/$(1) RUN_NAME=$(1) REPORT_ONLY=1 $(2) $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) \
-  flow/scripts/report_shift_ir.tcl > $(IR_RUNS)/$(1)/ir.log 2>&1 \
+  $(REPORT_ENV) ODB=$(IR_ODB) REPORT_DIR=$(IR_RUNS)/$(1) RUN_NAME=$(1) REPORT_ONLY=1 $(2) \
+  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/report_shift_ir.tcl > $(IR_RUNS)/$(1)/ir.log 2>&1 \
   || { tail -3 $(IR_RUNS)/$(1)/ir.log; echo "IR REPORT FAIL: run $(1) stopped"; exit 1; }
+SHIFT_TABLE      = $(IR_RUNS)/shift_power/instances.tsv
+FUNCTIONAL_TABLE = $(IR_SIGNOFF)/power/instances.tsv
 
 ir-runs:
 	@for file in $(IR_INPUTS); do test -f $$file || { echo "IR REPORT FAIL: $$file is missing"; exit 1; }; done
 	rm -rf $(IR_RUNS)
-	$(call ir_run,shift,)
-	$(call ir_run,shift_125,POWER_SCALE=1.25)
+	mkdir -p $(IR_RUNS)/shift_power
+	git describe --always --dirty > $(IR_RUNS)/shift_power/commit
+	$(call shift_power,$(IR_ODB),$(IR_SCAN)/shift.vcd,$(SHIFT_TABLE)) > $(IR_RUNS)/shift_power/power.log 2>&1 \
+	  || { tail -3 $(IR_RUNS)/shift_power/power.log; echo "IR REPORT FAIL: the shift power stopped"; exit 1; }
+	$(call ir_run,shift,POWER_TABLE=$(SHIFT_TABLE))
+	$(call ir_run,shift_125,POWER_TABLE=$(SHIFT_TABLE) POWER_SCALE=1.25)
 	$(PYTHON) flow/scripts/ir_report.py side $(IR_RUNS)/shift > $(IR_RUNS)/shift/worst_side
-	$(call ir_run,shift_pad,OMIT_PADS="$$(cat $(IR_RUNS)/shift/worst_side)")
-	$(call ir_run,functional,POWER_TABLE=$(IR_SIGNOFF)/power/instances.tsv)
-	$(call ir_run,functional_125,POWER_TABLE=$(IR_SIGNOFF)/power/instances.tsv POWER_SCALE=1.25)
+	$(call ir_run,shift_pad,POWER_TABLE=$(SHIFT_TABLE) OMIT_PADS="$$(cat $(IR_RUNS)/shift/worst_side)")
+	$(call ir_run,functional,POWER_TABLE=$(FUNCTIONAL_TABLE))
+	$(call ir_run,functional_125,POWER_TABLE=$(FUNCTIONAL_TABLE) POWER_SCALE=1.25)
 	$(PYTHON) flow/scripts/ir_report.py side $(IR_RUNS)/functional > $(IR_RUNS)/functional/worst_side
-	$(call ir_run,functional_pad,POWER_TABLE=$(IR_SIGNOFF)/power/instances.tsv \
-	  OMIT_PADS="$$(cat $(IR_RUNS)/functional/worst_side)")
+	$(call ir_run,functional_pad,POWER_TABLE=$(FUNCTIONAL_TABLE) OMIT_PADS="$$(cat $(IR_RUNS)/functional/worst_side)")
 
 ir-report: ir-runs
 	$(PYTHON) flow/scripts/ir_report.py report --signoff $(IR_SIGNOFF) --runs $(IR_RUNS) \

@@ -16,7 +16,8 @@ SCALED_LIMIT_PCT = 2.0
 SCALE = 1.25
 RAILS = ("VDD", "VSS")
 SIDES = ("west", "north", "east", "south")
-MAP_UM_PER_PIXEL = 4.0
+MAP_UM_PER_PIXEL = 6.0
+MAP_TOP_PERCENTILE = 99.9
 
 # Viridis at five stops, from no drop to the top of the scale
 COLOURS = [(68, 1, 84), (59, 82, 139), (33, 145, 140), (94, 201, 98), (253, 231, 37)]
@@ -60,16 +61,25 @@ def read_run(folder):
         run["drop"][rail] = {"mv": float(match.group(1)), "pct": float(match.group(2)),
                              "at": match.group(4).replace("\\", ""), "x": float(match.group(5)),
                              "y": float(match.group(6))}
-    match = re.search(r"^activity from the dump on (\d+) of (\d+) pins", log, re.M)
-    if match:
-        run["annotated"] = (int(match.group(1)), int(match.group(2)))
-        run["groups"] = {}
-        for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad"):
-            match = search(rf"^{group}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}", log, log_path)
-            run["groups"][group] = 1000 * float(match.group(4))
-        match = search(rf"^registers toggling per {NUMBER} ns test clock edge: {NUMBER}% of (\d+)", log, log_path)
-        run["toggle"] = (float(match.group(1)), float(match.group(2)), int(match.group(3)))
     return run
+
+
+def read_shift_power(folder):
+    log_path = folder / "power.log"
+    if not log_path.is_file():
+        raise ReportError(f"{log_path} is missing")
+    log = log_path.read_text(errors="replace")
+    search(r"^instance power written to ", log, log_path)
+    power = {}
+    match = search(r"^activity from the dump on (\d+) of (\d+) pins", log, log_path)
+    power["annotated"] = (int(match.group(1)), int(match.group(2)))
+    power["groups"] = {}
+    for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad"):
+        match = search(rf"^{group}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}", log, log_path)
+        power["groups"][group] = 1000 * float(match.group(4))
+    match = search(rf"^registers toggling per {NUMBER} ns test clock edge: {NUMBER}% of (\d+)", log, log_path)
+    power["toggle"] = (float(match.group(1)), float(match.group(2)), int(match.group(3)))
+    return power
 
 
 def side_of(pad):
@@ -181,11 +191,13 @@ def write_png(path, width, height, pixels):
                      + chunk(b"IEND", b""))
 
 
-def drop_map(voltages, rail, die, top_mv, pads, worst, path):
-    """Worst drop in each 4 um square of the die, bond pads of the rail in black, worst terminal circled."""
+def drop_map(voltages, rail, die, pads, worst, path):
+    """Worst drop in each 6 um square of the die, bond pads of the rail in black, worst terminal ringed.
+    The colour scale ends at the 99.9th percentile of the squares, so that one hot rail piece does not
+    leave the rest of the map dark. Returns that top of the scale in mV."""
     width = int(die[0] / MAP_UM_PER_PIXEL)
     height = int(die[1] / MAP_UM_PER_PIXEL)
-    bar = 24
+    bar = 20
     total_width = width + bar
     drops = [None] * (width * height)
     with voltages.open() as file:
@@ -204,6 +216,24 @@ def drop_map(voltages, rail, die, top_mv, pads, worst, path):
             if drops[index] is None or drop > drops[index]:
                 drops[index] = drop
 
+    # VDD and VSS rails alternate at 7.56 um, so a row of squares can fall between two rails. A square
+    # without a terminal takes the worst of its neighbours when at least four of them have one, which
+    # closes those gaps but leaves the outline of macros and the ring.
+    gaps = []
+    for line in range(1, height - 1):
+        for column in range(1, width - 1):
+            if drops[line * width + column] is None:
+                around = [drops[(line + down) * width + column + right] for down in (-1, 0, 1) for right in (-1, 0, 1)]
+                around = [drop for drop in around if drop is not None]
+                if len(around) >= 4:
+                    gaps.append((line * width + column, max(around)))
+    for index, drop in gaps:
+        drops[index] = drop
+
+    filled = sorted(drop for drop in drops if drop is not None)
+    if not filled:
+        raise ReportError(f"{voltages} has no terminal")
+    top_mv = filled[min(len(filled) - 1, int(len(filled) * MAP_TOP_PERCENTILE / 100))]
     pixels = bytearray([255] * (total_width * height * 3))
 
     def paint(column, line, rgb):
@@ -227,19 +257,20 @@ def drop_map(voltages, rail, die, top_mv, pads, worst, path):
 
     # Ring round the worst terminal
     centre = (worst[0] / MAP_UM_PER_PIXEL, (die[1] - worst[1]) / MAP_UM_PER_PIXEL)
-    for line in range(int(centre[1]) - 16, int(centre[1]) + 17):
-        for column in range(int(centre[0]) - 16, int(centre[0]) + 17):
+    for line in range(int(centre[1]) - 12, int(centre[1]) + 13):
+        for column in range(int(centre[0]) - 12, int(centre[0]) + 13):
             distance = ((column - centre[0]) ** 2 + (line - centre[1]) ** 2) ** 0.5
-            if 11 <= distance <= 14:
+            if 8 <= distance <= 10:
                 paint(column, line, (255, 0, 0))
 
     # Scale bar at the right, no drop at the bottom
     for line in range(height):
         rgb = colour(1.0 - line / (height - 1))
-        for column in range(width + 8, total_width):
+        for column in range(width + 6, total_width):
             paint(column, line, rgb)
 
     write_png(path, total_width, height, pixels)
+    return top_mv
 
 
 # reStructuredText
@@ -319,9 +350,12 @@ def report(arguments):
     ]
     body += "\n" + table(f"Power by group, functional workload, typical corner ({build}, sign-off ``power`` "
                          f"check)", ["group", "power (mW)"], rows, [60, 40])
+    if abs(functional_core - runs["functional"]["core_mw"]) > 0.01 * functional_core:
+        raise ReportError(f"functional groups add up to {functional_core:.2f} mW, the grid carries "
+                          f"{runs['functional']['core_mw']:.2f}")
     write_include(doc / "functional_power.rst", note, body)
 
-    shift = runs["shift"]
+    shift = read_shift_power(runs_folder / "shift_power")
     annotated, pins = shift["annotated"]
     period, toggle_pct, registers = shift["toggle"]
     rows = [
@@ -345,8 +379,9 @@ def report(arguments):
     ]
     body += "\n" + table(f"Power by group, shift workload, typical corner ({script})", ["group", "power (mW)"],
                          rows, [60, 40])
-    if abs(shift_core - shift["core_mw"]) > 0.01 * shift_core:
-        raise ReportError(f"shift groups add up to {shift_core:.2f} mW, the grid carries {shift['core_mw']:.2f}")
+    if abs(shift_core - runs["shift"]["core_mw"]) > 0.01 * shift_core:
+        raise ReportError(f"shift groups add up to {shift_core:.2f} mW, the grid carries "
+                          f"{runs['shift']['core_mw']:.2f}")
     write_include(doc / "shift_power.rst", note, body)
 
     # Worst drop at each workload's own power, with the nearest core supply pair
@@ -424,7 +459,6 @@ def report(arguments):
         "shift": {rail: runs["shift"]["folder"] / f"shift_{rail}.csv" for rail in RAILS},
     }
     for workload, source in (("functional", command), ("shift", script)):
-        top = max(own[workload][rail]["mv"] for rail in RAILS)
         body = ""
         for rail in RAILS:
             name = f"ir_{workload}_{rail.lower()}.png"
@@ -432,10 +466,11 @@ def report(arguments):
             drop = own[workload][rail]
             if not maps[workload][rail].is_file():
                 raise ReportError(f"{maps[workload][rail]} is missing")
-            drop_map(maps[workload][rail], rail, die, top, pads, (drop["x"], drop["y"]), images / name)
+            top = drop_map(maps[workload][rail], rail, die, pads, (drop["x"], drop["y"]), images / name)
             body += (f".. figure:: img/{name}\n   :width: 48%\n\n   {rail} drop, {workload} workload, from "
-                     f"{source}. Dark blue is no drop and yellow {top:.1f} mV (scale at the right). Black squares "
-                     f"are the {rail} bond pads, and the red ring marks the worst terminal.\n\n")
+                     f"{source}. The scale at the right runs from no drop (dark blue) to {top:.2f} mV and above "
+                     f"(yellow). Black squares are the {rail} bond pads, and the red ring marks the worst "
+                     f"terminal at {drop['mv']:.2f} mV.\n\n")
         write_include(doc / f"{workload}_maps.rst", note, body)
 
 

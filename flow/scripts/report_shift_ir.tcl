@@ -1,4 +1,4 @@
-# Static IR drop fed from the core supply pads, on the shift workload or on a table of instance power
+# Static IR drop fed from the core supply pads, on a table of instance power
 
 set supply 1.2
 set run [expr {[info exists ::env(RUN_NAME)] ? $::env(RUN_NAME) : "shift_ir"}]
@@ -14,106 +14,30 @@ foreach inst [$block getInsts] {
   dict set instances [string map {\\ {}} [$inst getName]] $inst
 }
 
-if {[info exists ::env(POWER_TABLE)]} {
-  # Power per instance from a table with the total in watts in its last column. Every instance of
-  # the database must be in it, so that a table of another netlist fails here.
-  set watts [dict create]
-  set file [open $::env(POWER_TABLE)]
-  gets $file
-  while {[gets $file line] >= 0} {
-    set fields [split $line \t]
-    set name [lindex $fields 0]
-    set total [lindex $fields end]
-    if {![dict exists $instances $name] || ![string is double -strict $total]} {
-      puts "SHIFT IR FAIL: $::env(POWER_TABLE) line names no instance or no power: $line"
-      exit 1
-    }
-    dict set watts $name $total
-  }
-  close $file
-  set missing [expr {[dict size $instances] - [dict size $watts]}]
-  if {$missing != 0} {
-    puts "SHIFT IR FAIL: $missing instances of the database are not in $::env(POWER_TABLE)"
+# Power per instance from a table with the total in watts in its last column. Every instance of
+# the database must be in it, so that a table of another netlist fails here. This session reads no
+# Liberty, because with one loaded the solver adds each instance's power from timing to the power
+# it is given here.
+set watts [dict create]
+set file [open $::env(POWER_TABLE)]
+gets $file
+while {[gets $file line] >= 0} {
+  set fields [split $line \t]
+  set name [lindex $fields 0]
+  set total [lindex $fields end]
+  if {![dict exists $instances $name] || ![string is double -strict $total]} {
+    puts "SHIFT IR FAIL: $::env(POWER_TABLE) line names no instance or no power: $line"
     exit 1
   }
-  puts [format "power from %s on %d instances" $::env(POWER_TABLE) [dict size $watts]]
-} else {
-  foreach liberty $::env(LIBERTY) {
-    read_liberty $liberty
-  }
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  read_sdc $::env(SDC_DIR)/shift.sdc
-  set_propagated_clock [all_clocks]
-
-  # Generated clocks get their periods at the first timing update, which read_vcd compares against
-  report_checks -group_path_count 1 > /dev/null
-
-  # Parasitics: extracted once routed, estimated from placement before
-  set routed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      set routed 1
-      break
-    }
-  }
-  if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(REPORT_DIR) $run.spef]
-    write_spef $spef
-    read_spef $spef
-  } else {
-    estimate_parasitics -placement
-  }
-
-  # Activity of the random-load shift from the scan flush bench. A dump from another netlist would
-  # leave most pins at the default activity, so 95% of them must come from the dump.
-  read_vcd -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
-  report_activity_annotation
-  set pins [get_pins -hierarchical *]
-  set from_dump 0
-  foreach pin $pins {
-    if {[lindex [get_property $pin activity] 2] eq "vcd"} {
-      incr from_dump
-    }
-  }
-  set annotated_pct [expr {100.0 * $from_dump / max(1, [llength $pins])}]
-  puts [format "activity from the dump on %d of %d pins (%.1f%%)" $from_dump [llength $pins] $annotated_pct]
-  if {$annotated_pct < 95.0} {
-    puts [format "SHIFT IR FAIL: %.1f%% of the pins annotated from %s" $annotated_pct $::env(ACTIVITY)]
-    exit 1
-  }
-  report_power
-
-  # Power of each instance, written out in the layout of the sign-off's power table
-  set watts [dict create]
-  set table [open [file join $::env(REPORT_DIR) ${run}_instances.tsv] w]
-  puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
-  foreach inst [sta::network_leaf_instances] {
-    set name [string map {\\ {}} [get_full_name $inst]]
-    set power [sta::instance_power $inst [sta::cmd_scene]]
-    dict set watts $name [lindex $power 3]
-    puts $table [join [list $name [get_property $inst ref_name] {*}$power] \t]
-  }
-  close $table
-
-  # Registers that toggle on each 12.5 ns edge of the test clock
-  set registers 0
-  set toggles 0.0
-  foreach inst [sta::network_leaf_instances] {
-    if {[string match sg13g2_sdf* [get_property $inst ref_name]]} {
-      foreach pin [get_pins -of_objects $inst] {
-        if {[get_property $pin lib_pin_name] eq "Q"} {
-          incr registers
-          set toggles [expr {$toggles + [lindex [get_property $pin activity] 0]}]
-        }
-      }
-    }
-  }
-  set period [get_property [get_clocks clk_test] period]
-  puts [format "registers toggling per %.1f ns test clock edge: %.1f%% of %d" $period \
-    [expr {100.0 * $toggles * $period * 1e-9 / max(1, $registers)}] $registers]
+  dict set watts $name $total
 }
+close $file
+set missing [expr {[dict size $instances] - [dict size $watts]}]
+if {$missing != 0} {
+  puts "SHIFT IR FAIL: $missing instances of the database are not in $::env(POWER_TABLE)"
+  exit 1
+}
+puts [format "power from %s on %d instances" $::env(POWER_TABLE) [dict size $watts]]
 
 # Instance power into the solver. The pads' own supply current is left out, as in the functional
 # analysis.
