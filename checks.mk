@@ -191,8 +191,8 @@ report-bist-timing:
 
 # IR drop reports of the hand-off, from one build folder: its sign-off output for the functional
 # workload, and runs of report_shift_ir.tcl on its final database for the shift workload and the
-# what-ifs (1.25 times the power, and the worst side's core supply pad left unbonded). The tables
-# and drop maps go to doc/ir and doc/img, which are committed.
+# what-ifs (1.25 times the power, the worst side's core supply pad left unbonded, and a feed probe
+# at each worst terminal). The tables and drop maps go to doc/ir and doc/img, which are committed.
 IR_BUILD   ?= $(CURDIR)/build
 IR_RUN     ?= release
 IR_COMMIT  ?=
@@ -221,10 +221,14 @@ ir-runs:
 	$(call ir_run,shift_125,POWER_TABLE=$(SHIFT_TABLE) POWER_SCALE=1.25)
 	$(PYTHON) flow/scripts/ir_report.py side $(IR_RUNS)/shift > $(IR_RUNS)/shift/worst_side
 	$(call ir_run,shift_pad,POWER_TABLE=$(SHIFT_TABLE) OMIT_PADS="$$(cat $(IR_RUNS)/shift/worst_side)")
+	$(PYTHON) flow/scripts/ir_report.py probe $(IR_RUNS)/shift > $(IR_RUNS)/shift/worst_terminals
+	$(call ir_run,shift_feed,POWER_TABLE=$(SHIFT_TABLE) FEED_PROBE="$$(cat $(IR_RUNS)/shift/worst_terminals)")
 	$(call ir_run,functional,POWER_TABLE=$(FUNCTIONAL_TABLE))
 	$(call ir_run,functional_125,POWER_TABLE=$(FUNCTIONAL_TABLE) POWER_SCALE=1.25)
 	$(PYTHON) flow/scripts/ir_report.py side $(IR_RUNS)/functional > $(IR_RUNS)/functional/worst_side
 	$(call ir_run,functional_pad,POWER_TABLE=$(FUNCTIONAL_TABLE) OMIT_PADS="$$(cat $(IR_RUNS)/functional/worst_side)")
+	$(PYTHON) flow/scripts/ir_report.py probe $(IR_SIGNOFF) > $(IR_RUNS)/functional/worst_terminals
+	$(call ir_run,functional_feed,POWER_TABLE=$(FUNCTIONAL_TABLE) FEED_PROBE="$$(cat $(IR_RUNS)/functional/worst_terminals)")
 
 ir-report: ir-runs
 	$(PYTHON) flow/scripts/ir_report.py report --signoff $(IR_SIGNOFF) --runs $(IR_RUNS) \

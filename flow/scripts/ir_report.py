@@ -59,8 +59,9 @@ def read_run(folder):
         match = search(rf"^{rail} worst drop {NUMBER} mV \({NUMBER}% of {NUMBER} V\) at (\S+) \({NUMBER}, {NUMBER}\)",
                        log, log_path)
         run["drop"][rail] = {"mv": float(match.group(1)), "pct": float(match.group(2)),
-                             "at": match.group(4).replace("\\", ""), "x": float(match.group(5)),
-                             "y": float(match.group(6))}
+                             "at": match.group(4).replace("\\", "").rsplit("/", 1)[0],
+                             "x": float(match.group(5)), "y": float(match.group(6))}
+    run["probes"] = dict(re.findall(r"^(VDD|VSS) feed probe 1.00 mW at (\S+)$", log, re.M))
     return run
 
 
@@ -79,6 +80,9 @@ def read_shift_power(folder):
         power["groups"][group] = 1000 * float(match.group(4))
     match = search(rf"^registers toggling per {NUMBER} ns test clock edge: {NUMBER}% of (\d+)", log, log_path)
     power["toggle"] = (float(match.group(1)), float(match.group(2)), int(match.group(3)))
+    power["commit"] = (folder / "commit").read_text().strip() if (folder / "commit").is_file() else ""
+    if not power["commit"]:
+        raise ReportError(f"{folder} does not record the commit it ran at")
     return power
 
 
@@ -118,11 +122,27 @@ def pad_currents(run, rail):
                 currents[start or end] += 1000 * float(row[6])
 
     # Every milliampere that the cells draw must leave some pad
-    expected = run["core_mw"] / SUPPLY
+    expected = (1.0 if rail in run["probes"] else run["core_mw"]) / SUPPLY
     total = sum(currents.values())
     if abs(total - expected) > 0.01 * expected:
         raise ReportError(f"{path}: pads deliver {total:.2f} mA, cells draw {expected:.2f} mA")
     return currents
+
+
+def feeding_pads(run, rail):
+    """Share of the probe's current that each pad delivers, largest first."""
+    currents = pad_currents(run, rail)
+    total = sum(currents.values())
+    return sorted(((pad, 100.0 * current / total) for pad, current in currents.items()), key=lambda item: -item[1])
+
+
+def worst_terminals(folder):
+    """Worst terminal of each rail, from a run of the script or from the sign-off output."""
+    if (folder / "report.json").is_file():
+        drops = read_signoff(folder)["drop"]
+    else:
+        drops = read_run(folder)["drop"]
+    return " ".join(f"{rail} {drops[rail]['at']}" for rail in RAILS)
 
 
 def worst_side(run):
@@ -286,16 +306,6 @@ def table(title, header, rows, widths=None):
     return "\n".join(lines) + "\n"
 
 
-def nearest_pair(x, y, sources):
-    """Core supply pads of the side whose bond pads lie nearest the point."""
-    distance = dict.fromkeys(SIDES, float("inf"))
-    for name, (px, py, _) in sources.items():
-        side = side_of(name)
-        distance[side] = min(distance[side], ((px - x) ** 2 + (py - y) ** 2) ** 0.5)
-    side = min(distance, key=distance.get)
-    return side, distance[side]
-
-
 def write_include(path, generator_note, body):
     path.write_text(f".. {generator_note}\n\n{body}")
 
@@ -304,7 +314,8 @@ def report(arguments):
     signoff = read_signoff(Path(arguments.signoff))
     runs_folder = Path(arguments.runs)
     runs = {name: read_run(runs_folder / name)
-            for name in ("shift", "shift_125", "shift_pad", "functional", "functional_125", "functional_pad")}
+            for name in ("shift", "shift_125", "shift_pad", "shift_feed", "functional", "functional_125",
+                         "functional_pad", "functional_feed")}
     scan_log = Path(arguments.scan_log).read_text()
     match = search(rf"^activity from {NUMBER} ns over (\d+) shifts of each group", scan_log, arguments.scan_log)
     shift_start = float(match.group(1))
@@ -365,7 +376,8 @@ def report(arguments):
         ["registers toggling per test clock edge", f"{toggle_pct:.1f}% of {registers:,}"],
         ["pins annotated from the dump", f"{annotated:,} of {pins:,} ({100.0 * annotated / pins:.1f}%)"],
     ]
-    body = table(f"Shift workload ({script})", ["item", "value"], rows, [30, 70])
+    power_script = f"``report_shift_power.tcl`` at {shift['commit']} on the {arguments.run} database"
+    body = table(f"Shift workload ({power_script})", ["item", "value"], rows, [30, 70])
     groups = shift["groups"]
     shift_core = sum(groups[group] for group in ("Clock", "Sequential", "Combinational", "Macro"))
     rows = [
@@ -377,26 +389,32 @@ def report(arguments):
         ["pad cells, left out of the drop", f"{groups['Pad']:.2f}"],
         ["chip", f"{shift_core + groups['Pad']:.2f}"],
     ]
-    body += "\n" + table(f"Power by group, shift workload, typical corner ({script})", ["group", "power (mW)"],
-                         rows, [60, 40])
+    body += "\n" + table(f"Power by group, shift workload, typical corner ({power_script})",
+                         ["group", "power (mW)"], rows, [60, 40])
     if abs(shift_core - runs["shift"]["core_mw"]) > 0.01 * shift_core:
         raise ReportError(f"shift groups add up to {shift_core:.2f} mW, the grid carries "
                           f"{runs['shift']['core_mw']:.2f}")
     write_include(doc / "shift_power.rst", note, body)
 
-    # Worst drop at each workload's own power, with the nearest core supply pair
+    # Worst drop at each workload's own power, and the pads that feed the worst terminal: a feed
+    # probe run draws 1 mW at that instance alone, and each pad's share of it is measured
     sources = runs["functional"]["sources"]
     for workload, source in (("functional", command), ("shift", script)):
         rows = []
+        feed = runs[f"{workload}_feed"]
         for rail in RAILS:
             drop = own[workload][rail]
-            side, distance = nearest_pair(drop["x"], drop["y"], sources)
+            if feed["probes"].get(rail) != drop["at"]:
+                raise ReportError(f"{feed['folder']} probes {feed['probes'].get(rail)}, not the worst {rail} "
+                                  f"terminal {drop['at']}")
+            shares = feeding_pads(feed, rail)
             rows.append([rail, f"{drop['mv']:.2f}", f"{drop['pct']:.3f}", f"{OWN_LIMIT_PCT}",
                          f"``{drop['at']}``", f"({drop['x']:.1f}, {drop['y']:.1f})",
-                         f"{side} (``u_pad_vdd_{side}``, ``u_pad_vss_{side}``), {distance:.0f} um"])
-        body = table(f"Worst drop at the workload's own power ({source})",
+                         ", ".join(f"{side_of(pad)} {share:.0f}%" for pad, share in shares)])
+        body = table(f"Worst drop at the workload's own power ({source}), with the share of a current drawn "
+                     f"at the worst terminal that each side's pad delivers ({script})",
                      ["rail", "drop (mV)", "drop (%)", "limit (%)", "worst terminal's instance", "at (um)",
-                      "nearest core supply pair"], rows, [8, 10, 10, 10, 30, 14, 18])
+                      "fed from"], rows, [8, 9, 9, 9, 31, 14, 20])
         write_include(doc / f"{workload}_drop.rst", note, body)
 
     # 1.25 times the worse workload. Static drop is linear in current, so the own-power figures are
@@ -479,6 +497,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     side = commands.add_parser("side", help="print the pads of the side whose pair carries the most current")
     side.add_argument("run")
+    probe = commands.add_parser("probe", help="print the worst terminal's instance of each rail")
+    probe.add_argument("source", help="a run of the script or a sign-off output folder")
     tables = commands.add_parser("report", help="write the figure tables and the drop maps")
     tables.add_argument("--signoff", required=True, help="sign-off output folder of the design")
     tables.add_argument("--runs", required=True, help="folder of the what-if runs")
@@ -492,6 +512,8 @@ def main():
         if arguments.command == "side":
             side_name = worst_side(read_run(Path(arguments.run)))
             print(f"u_pad_vdd_{side_name} u_pad_vss_{side_name}")
+        elif arguments.command == "probe":
+            print(worst_terminals(Path(arguments.source)))
         else:
             if not arguments.commit:
                 raise ReportError("no commit given for the build's run")

@@ -115,10 +115,11 @@ foreach name $omitted {
 }
 
 # The limit is 2% at 1.25 times the workload's power, so it scales with the power analysed. A run
-# with a pad left out or on another workload's power is a what-if, which only reports, and so is
-# any run under REPORT_ONLY.
+# with a pad left out or a feed probe is a what-if, which only reports, and so is any run under
+# REPORT_ONLY.
 set limit_pct [expr {1.6 * $scale}]
-set what_if [expr {[llength $omitted] > 0 || [info exists ::env(POWER_TABLE)] || [info exists ::env(REPORT_ONLY)]}]
+set probes [expr {[info exists ::env(FEED_PROBE)] ? $::env(FEED_PROBE) : {}}]
+set what_if [expr {[llength $omitted] > 0 || [llength $probes] > 0 || [info exists ::env(REPORT_ONLY)]}]
 set failures {}
 foreach {net pattern} {VDD u_pad_vdd_* VSS u_pad_vss_*} {
   set voltage [expr {$net eq "VDD" ? $supply : 0.0}]
@@ -128,6 +129,21 @@ foreach {net pattern} {VDD u_pad_vdd_* VSS u_pad_vss_*} {
   if {$pads != $expected} {
     lappend failures "$net has $pads supply pads with a bond pad, expected $expected"
     continue
+  }
+
+  # Feed probe: 1 mW drawn at one instance alone, so that each pad's current is its share in
+  # feeding that spot
+  if {[dict exists $probes $net]} {
+    set probe [dict get $probes $net]
+    if {![dict exists $instances $probe]} {
+      puts "SHIFT IR FAIL: feed probe $probe is not an instance"
+      exit 1
+    }
+    dict for {name inst} $instances {
+      psm::set_inst_power $inst [sta::cmd_scene] 0.0
+    }
+    psm::set_inst_power [dict get $instances $probe] [sta::cmd_scene] 1e-3
+    puts "$net feed probe 1.00 mW at $probe"
   }
   set_pdnsim_net_voltage -net $net -voltage $voltage
   set voltages [file join $::env(REPORT_DIR) ${run}_$net.csv]
