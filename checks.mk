@@ -55,7 +55,7 @@ VERILATOR_FLAGS = --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -DFU
 VERILATOR_MODELS = $(CELL_MODELS) tests/scan_flush/sg13g2_clock_gates.v $(SRAM_MODELS)
 
 .PHONY: checks simulation-netlist reset-x scan-flush netlist-bist latency report-clocks report-hold report-shift-ir \
-  report-bist-timing ir-runs ir-report
+  report-bist-timing ir-runs ir-tables ir-report
 
 checks: reset-x latency scan-flush netlist-bist report-clocks report-hold report-shift-ir report-bist-timing
 
@@ -230,6 +230,10 @@ ir-runs:
 	$(PYTHON) flow/scripts/ir_report.py probe $(IR_SIGNOFF) > $(IR_RUNS)/functional/worst_terminals
 	$(call ir_run,functional_feed,POWER_TABLE=$(FUNCTIONAL_TABLE) FEED_PROBE="$$(cat $(IR_RUNS)/functional/worst_terminals)")
 
-ir-report: ir-runs
+# The tables and maps alone, from the runs already made
+ir-tables:
 	$(PYTHON) flow/scripts/ir_report.py report --signoff $(IR_SIGNOFF) --runs $(IR_RUNS) \
 	  --scan-log $(IR_SCAN)/scan_flush.log --run $(IR_RUN) --commit "$(IR_COMMIT)" --doc doc/ir --images doc/img
+
+ir-report: ir-runs
+	$(MAKE) --no-print-directory ir-tables

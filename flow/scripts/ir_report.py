@@ -408,11 +408,13 @@ def report(arguments):
                 raise ReportError(f"{feed['folder']} probes {feed['probes'].get(rail)}, not the worst {rail} "
                                   f"terminal {drop['at']}")
             shares = feeding_pads(feed, rail)
+            feeders = [f"``{shares[0][0]}`` {shares[0][1]:.0f}%"]
+            feeders += [f"{side_of(pad)} {share:.0f}%" for pad, share in shares[1:]]
             rows.append([rail, f"{drop['mv']:.2f}", f"{drop['pct']:.3f}", f"{OWN_LIMIT_PCT}",
-                         f"``{drop['at']}``", f"({drop['x']:.1f}, {drop['y']:.1f})",
-                         ", ".join(f"{side_of(pad)} {share:.0f}%" for pad, share in shares)])
-        body = table(f"Worst drop at the workload's own power ({source}), with the share of a current drawn "
-                     f"at the worst terminal that each side's pad delivers ({script})",
+                         f"``{drop['at']}``", f"({drop['x']:.1f}, {drop['y']:.1f})", ", ".join(feeders)])
+        tools = source if source == script else f"{source}, feed probe by {script}"
+        body = table(f"Worst drop at the workload's own power, and each pad's share of a current drawn at the "
+                     f"worst terminal ({tools})",
                      ["rail", "drop (mV)", "drop (%)", "limit (%)", "worst terminal's instance", "at (um)",
                       "fed from"], rows, [8, 9, 9, 9, 31, 14, 20])
         write_include(doc / f"{workload}_drop.rst", note, body)
