@@ -35,8 +35,9 @@ the `make signoff` run of the second pass.
 | skew per domain | 0.6 ns | core 1.77 ns from the divider on the trunk root to the latest sink, open; rxa 0.39, rxb 0.37, out 0.03 | release (`make report-clocks`) |
 | skew per shift group | 0.6 ns | within 0.6 ns in every group | release (`make report-clocks`) |
 | hold buffers | 8% of cell area | 4.30% (1,595 cells) | release database, corrected script |
-| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.40%, VSS 0.16% at 18.9 mW | release (`make report-shift-ir`) |
-| static drop, functional workload, per rail | 1.6% at its own power | 0.41% (4.9 mV) at 94.0 mW | release (sign-off `ir`) |
+| static drop, functional workload, per rail | 1.6% at its own power | VDD 0.41% (4.88 mV), VSS 0.28% (3.37 mV) at 41.7 mW in the core (94.0 mW with the pads) | release (sign-off `ir`) |
+| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.15% (1.85 mV), VSS 0.13% (1.50 mV) at 18.9 mW in the core | release database, shift IR script at 4c0538f (`make ir-runs`) |
+| static drop at 1.25 times the worse workload (functional) | 2% | VDD 0.51%, VSS 0.35% | release, scaled, and re-run by the shift IR script at 4c0538f |
 | scan chains | 8, within 5% of the mean | 8 chains of 717 to 742 registers, 1.8%; flush passes | history depth and groups; release (`make scan-flush`) |
 | latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | release (`make latency`, netlist) |
 | memory BIST on the netlist, links active | all nine SRAMs | pass, and fail when inverted | release (`make netlist-bist`) |
@@ -56,7 +57,7 @@ the `make signoff` run of the second pass.
 | `tests/` | the project's own checks (scan flush, four-state reset, netlist BIST, latency), planted faults, check inputs |
 | `flow/` | constraints by mode (`flow/sdc/`), the flow configuration and one Tcl script per job |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification (`plan.rst`), interface, design review, integration notes |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes, the IR drop reports of both workloads (`ir_functional.rst`, `ir_shift.rst`, with generated tables in `doc/ir/` and drop maps in `doc/img/`) |
 | `runs/` | run table, run records and pictures |
 
 ## Tools
@@ -74,6 +75,7 @@ SG13G2 kit in `$PDK_ROOT`. No file of the kit is copied into the repository.
 | `make flow` | synthesis to the final GDS with seal ring and fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC into `build/flow/handoff/` |
 | `make checks` | the project's own checks on the latest database |
+| `make ir-report IR_BUILD=... IR_RUN=... IR_COMMIT=...` | the what-if runs of the shift IR script on one build folder's final database (about 30 minutes), then the tables and drop maps of the two IR drop reports from that folder's sign-off output and those runs (`make ir-tables` writes the tables and maps alone) |
 | `make signoff` | the whole rebuild from a clean checkout, hand-off views, `signoff run` and `make checks` |
 
 `make handoff` writes its SPEF from the flow's one set of extraction rules at every corner, and
