@@ -1,5 +1,5 @@
 # Bad input for report_shift_ir.tcl: every strap on TopMetal1 and TopMetal2 is narrowed to a
-# hundredth of its width about its centre line, so the straps have a hundred times their resistance
+# thousandth of its width about its centre line, so the straps have a thousand times their resistance
 
 read_db $::env(DATABASE)
 
@@ -19,12 +19,12 @@ foreach net_name {VDD VSS} {
     set x2 [$box xMax]
     set y2 [$box yMax]
     if {$x2 - $x1 < $y2 - $y1} {
-      set half [expr {($x2 - $x1) / 200}]
+      set half [expr {($x2 - $x1) / 2000}]
       set centre [expr {($x1 + $x2) / 2}]
       set x1 [expr {$centre - $half}]
       set x2 [expr {$centre + $half}]
     } else {
-      set half [expr {($y2 - $y1) / 200}]
+      set half [expr {($y2 - $y1) / 2000}]
       set centre [expr {($y1 + $y2) / 2}]
       set y1 [expr {$centre - $half}]
       set y2 [expr {$centre + $half}]
