@@ -427,11 +427,14 @@ def report(arguments):
         scaled = SCALE * own[worse][rail]["pct"]
         rows.append([rail, f"{own['functional'][rail]['pct']:.3f}", f"{own['shift'][rail]['pct']:.3f}", worse,
                      f"{scaled:.3f}", f"{SCALED_LIMIT_PCT}", "pass" if scaled <= SCALED_LIMIT_PCT else "**fail**"])
-    body = table("Drop at 1.25 times the worse workload (own-power figures scaled by 1.25)",
+    body = table(f"Drop at 1.25 times the worse workload, own-power figures scaled by 1.25 (functional from the "
+                 f"{command}, shift from {script})",
                  ["rail", "functional (%)", "shift (%)", "worse", "at 1.25 times (%)", "limit (%)", "result"],
                  rows)
     rows = []
     for workload in ("functional", "shift"):
+        if runs[f"{workload}_125"]["scale"] != SCALE:
+            raise ReportError(f"{runs[workload + '_125']['folder']} ran at {runs[workload + '_125']['scale']} times")
         for rail in RAILS:
             base = runs[workload]["drop"][rail]["mv"]
             scaled = runs[f"{workload}_125"]["drop"][rail]["mv"]
