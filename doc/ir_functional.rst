@@ -72,11 +72,11 @@ ratio of its figures in the second table confirms the scaling.
 A missing core supply pad
 =========================
 
-The integration notes require all eight core supply pads to be bonded. To see what one missing
-pad costs, our script first solves the grid with every pad bonded and measures the current of
-each pad. The side whose pair carries the most current is the worst one to lose, and the script
-is run once more with that side's VDD pad left out of the VDD analysis and its VSS pad left out
-of the VSS analysis.
+The integration notes (Supplies) require all eight core supply pads to be bonded. To see what one
+missing pad costs, our script first solves the grid with every pad bonded and measures the current
+of each pad. The side whose pair carries the most current is the worst one to lose, and the script
+is run once more with that side's VDD pad left out of the VDD analysis and its VSS pad left out of
+the VSS analysis.
 
 .. include:: ir/functional_pads.rst
 

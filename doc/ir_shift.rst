@@ -74,10 +74,10 @@ its figures confirms the scaling.
 A missing core supply pad
 =========================
 
-The integration notes require all eight core supply pads to be bonded. Our script measures the
-current of each pad with every pad bonded, and the side whose pair carries the most current is the
-worst one to lose. It is then run once more with that side's VDD pad left out of the VDD analysis
-and its VSS pad left out of the VSS analysis.
+The integration notes (Supplies) require all eight core supply pads to be bonded. Our script
+measures the current of each pad with every pad bonded, and the side whose pair carries the most
+current is the worst one to lose. It is then run once more with that side's VDD pad left out of the
+VDD analysis and its VSS pad left out of the VSS analysis.
 
 .. include:: ir/shift_pads.rst
 
