@@ -65,7 +65,7 @@ VERILATOR_MODELS = $(CELL_MODELS) tests/scan_flush/sg13g2_clock_gates.v $(SRAM_M
 
 .PHONY: checks simulation-netlist reset-x scan-flush netlist-bist procedure-check scan-chains procedure-figures latency \
   report-clocks report-hold report-shift-ir report-bist-timing report-held-nets check-top-layer pin-list check-pins \
-  pinout-doc
+  pinout-doc ir-runs ir-tables ir-report
 
 checks: reset-x latency scan-flush netlist-bist procedure-check report-clocks report-hold report-shift-ir \
   report-bist-timing report-held-nets check-top-layer check-pins
@@ -189,7 +189,8 @@ latency: $(LATENCY_DIR)/obj/Vlatency_tb
 	@grep -q "^LATENCY PASS" $(LATENCY_DIR)/latency.log || { echo "LATENCY FAIL: see $(LATENCY_DIR)/latency.log"; exit 1; }
 
 # OpenROAD reports, each on one database at the slow corner (IR drop at the typical one)
-REPORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC_DIR=$(CURDIR)/flow/sdc RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+REPORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC_DIR=$(CURDIR)/flow/sdc RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef
 report_dir = $(CHECKS_BUILD)/reports/$(notdir $(basename $(1)))
 
 # A script that stops before its verdict (a crash, an error or a missing file) still fails
@@ -233,14 +234,22 @@ report-hold:
 ACTIVITY ?= $(CHECKS_BUILD)/scan_flush/$(notdir $(basename $(ODB_PLACED)))/shift.vcd
 ACTIVITY_SCOPE ?= scan_flush_tb/dut
 
+# Shift IR drop in two sessions: instance power from the dump, then the grid without the Liberty
+shift_power = $(REPORT_ENV) ODB=$(1) LIBERTY="$(TYP_LIBERTY)" ACTIVITY=$(2) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
+  POWER_TABLE=$(3) $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/report_shift_power.tcl
+
 report-shift-ir:
 	@test -f "$(ODB_PLACED)" || { echo "SHIFT IR FAIL: no placed database (ODB=...)"; exit 1; }
 	@test -f "$(ACTIVITY)" || { echo "SHIFT IR FAIL: no shift activity $(ACTIVITY); run make scan-flush first"; exit 1; }
 	mkdir -p $(call report_dir,$(ODB_PLACED))
-	$(REPORT_ENV) ODB=$(ODB_PLACED) LIBERTY="$(TYP_LIBERTY)" ACTIVITY=$(ACTIVITY) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
+	$(call shift_power,$(ODB_PLACED),$(ACTIVITY),$(call report_dir,$(ODB_PLACED))/shift_power.tsv) \
+	  > $(call report_dir,$(ODB_PLACED))/shift_power.log 2>&1; status=$$?; \
+	  grep -E "^(activity from|registers toggling|Total  |SHIFT IR)" $(call report_dir,$(ODB_PLACED))/shift_power.log; \
+	  $(call stopped,$(call report_dir,$(ODB_PLACED))/shift_power.log,SHIFT IR)
+	$(REPORT_ENV) ODB=$(ODB_PLACED) POWER_TABLE=$(call report_dir,$(ODB_PLACED))/shift_power.tsv \
 	  REPORT_DIR=$(call report_dir,$(ODB_PLACED)) $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) \
 	  flow/scripts/report_shift_ir.tcl > $(call report_dir,$(ODB_PLACED))/shift_ir.log 2>&1; status=$$?; \
-	  grep -E "^(activity from|Total  |VDD|VSS|SHIFT IR)" $(call report_dir,$(ODB_PLACED))/shift_ir.log; \
+	  grep -E "^(core power|VDD|VSS|SHIFT IR)" $(call report_dir,$(ODB_PLACED))/shift_ir.log; \
 	  $(call stopped,$(call report_dir,$(ODB_PLACED))/shift_ir.log,SHIFT IR)
 
 report-bist-timing:
@@ -302,3 +311,52 @@ export PINOUT_RUN
 pinout-doc: pin-list
 	@test -n "$$PINOUT_RUN" || { echo "PINOUT FAIL: name the run and commit of the database (PINOUT_RUN=...)"; exit 1; }
 	$(PYTHON) flow/scripts/pinout_doc.py $(PIN_LIST) "$$PINOUT_RUN" doc/pinout.rst
+
+# IR drop reports of the hand-off, from one build folder: its sign-off output for the functional
+# workload, and runs of report_shift_ir.tcl on its final database for the shift workload and the
+# what-ifs (1.25 times the power, the worst side's core supply pad left unbonded, and a feed probe
+# at each worst terminal). The tables and drop maps go to doc/ir and doc/img, which are committed.
+IR_BUILD   ?= $(CURDIR)/build
+IR_RUN     ?= release
+IR_COMMIT  ?=
+IR_SIGNOFF  = $(IR_BUILD)/signoff/conduit_dps
+IR_ODB      = $(IR_BUILD)/flow/results/6_final.odb
+IR_SCAN     = $(IR_BUILD)/checks/scan_flush/6_final
+IR_RUNS     = $(CHECKS_BUILD)/ir_report
+IR_INPUTS   = $(IR_ODB) $(IR_SCAN)/shift.vcd $(IR_SCAN)/scan_flush.log $(IR_SIGNOFF)/report.json \
+  $(IR_SIGNOFF)/power/instances.tsv $(IR_SIGNOFF)/ir/VDD.voltage.csv $(IR_SIGNOFF)/ir/VSS.voltage.csv
+
+ir_run = mkdir -p $(IR_RUNS)/$(1) && git describe --always --dirty > $(IR_RUNS)/$(1)/commit && \
+  $(REPORT_ENV) ODB=$(IR_ODB) REPORT_DIR=$(IR_RUNS)/$(1) RUN_NAME=$(1) REPORT_ONLY=1 $(2) \
+  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/report_shift_ir.tcl > $(IR_RUNS)/$(1)/ir.log 2>&1 \
+  || { tail -3 $(IR_RUNS)/$(1)/ir.log; echo "IR REPORT FAIL: run $(1) stopped"; exit 1; }
+SHIFT_TABLE      = $(IR_RUNS)/shift_power/instances.tsv
+FUNCTIONAL_TABLE = $(IR_SIGNOFF)/power/instances.tsv
+
+ir-runs:
+	@for file in $(IR_INPUTS); do test -f $$file || { echo "IR REPORT FAIL: $$file is missing"; exit 1; }; done
+	rm -rf $(IR_RUNS)
+	mkdir -p $(IR_RUNS)/shift_power
+	git describe --always --dirty > $(IR_RUNS)/shift_power/commit
+	$(call shift_power,$(IR_ODB),$(IR_SCAN)/shift.vcd,$(SHIFT_TABLE)) > $(IR_RUNS)/shift_power/power.log 2>&1 \
+	  || { tail -3 $(IR_RUNS)/shift_power/power.log; echo "IR REPORT FAIL: the shift power stopped"; exit 1; }
+	$(call ir_run,shift,POWER_TABLE=$(SHIFT_TABLE))
+	$(call ir_run,shift_125,POWER_TABLE=$(SHIFT_TABLE) POWER_SCALE=1.25)
+	$(PYTHON) flow/scripts/ir_report.py side $(IR_RUNS)/shift > $(IR_RUNS)/shift/worst_side
+	$(call ir_run,shift_pad,POWER_TABLE=$(SHIFT_TABLE) OMIT_PADS="$$(cat $(IR_RUNS)/shift/worst_side)")
+	$(PYTHON) flow/scripts/ir_report.py probe $(IR_RUNS)/shift > $(IR_RUNS)/shift/worst_terminals
+	$(call ir_run,shift_feed,POWER_TABLE=$(SHIFT_TABLE) FEED_PROBE="$$(cat $(IR_RUNS)/shift/worst_terminals)")
+	$(call ir_run,functional,POWER_TABLE=$(FUNCTIONAL_TABLE))
+	$(call ir_run,functional_125,POWER_TABLE=$(FUNCTIONAL_TABLE) POWER_SCALE=1.25)
+	$(PYTHON) flow/scripts/ir_report.py side $(IR_RUNS)/functional > $(IR_RUNS)/functional/worst_side
+	$(call ir_run,functional_pad,POWER_TABLE=$(FUNCTIONAL_TABLE) OMIT_PADS="$$(cat $(IR_RUNS)/functional/worst_side)")
+	$(PYTHON) flow/scripts/ir_report.py probe $(IR_SIGNOFF) > $(IR_RUNS)/functional/worst_terminals
+	$(call ir_run,functional_feed,POWER_TABLE=$(FUNCTIONAL_TABLE) FEED_PROBE="$$(cat $(IR_RUNS)/functional/worst_terminals)")
+
+# The tables and maps alone, from the runs already made
+ir-tables:
+	$(PYTHON) flow/scripts/ir_report.py report --signoff $(IR_SIGNOFF) --runs $(IR_RUNS) \
+	  --scan-log $(IR_SCAN)/scan_flush.log --run $(IR_RUN) --commit "$(IR_COMMIT)" --doc doc/ir --images doc/img
+
+ir-report: ir-runs
+	$(MAKE) --no-print-directory ir-tables

@@ -37,8 +37,9 @@ the `make signoff` run of the second pass.
 | clock-generating registers, data input slack | 0 ns | divider +2.29 / +2.79 ns (slow setup / hold), +5.12 / +1.09 (fast); phase counter +0.36 and more | release database, `runs/clock_report.rst` |
 | SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.00 to 0.42 ns | release database, `runs/clock_report.rst` |
 | hold buffers | 8% of cell area | 4.30% (1,595 cells) | release database, corrected script |
-| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.40%, VSS 0.16% at 18.9 mW | release (`make report-shift-ir`) |
-| static drop, functional workload, per rail | 1.6% at its own power | 0.41% (4.9 mV) at 94.0 mW | release (sign-off `ir`) |
+| static drop, functional workload, per rail | 1.6% at its own power | VDD 0.41% (4.88 mV), VSS 0.28% (3.37 mV) at 41.7 mW in the core (94.0 mW with the pads) | release (sign-off `ir`) |
+| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.15% (1.85 mV), VSS 0.13% (1.50 mV) at 18.9 mW in the core | release database, shift IR script at 4c0538f (`make ir-runs`) |
+| static drop at 1.25 times the worse workload (functional) | 2% | VDD 0.51%, VSS 0.35% | release, scaled, and re-run by the shift IR script at 4c0538f |
 | scan chains | 8, within 5% of the mean | 8 chains of 717 to 742 registers, 1.8%; flush passes | history depth and groups; release (`make scan-flush`) |
 | latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | release (`make latency`, netlist) |
 | memory BIST on the netlist, links active | all nine SRAMs | pass, and fail when inverted | release (`make netlist-bist`) |
@@ -60,7 +61,7 @@ the `make signoff` run of the second pass.
 | `tests/` | the project's own checks (scan flush, four-state reset, netlist BIST, latency, test procedure), planted faults, check inputs |
 | `flow/` | constraints by mode (`flow/sdc/`), the flow configuration, the pad ring table and one script per job |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification (`plan.rst`), interface, test procedure, design review, integration notes, pinout (generated) |
+| `doc/` | specification (`plan.rst`), interface, test procedure, design review, integration notes, pinout (generated), the IR drop reports of both workloads (`ir_functional.rst`, `ir_shift.rst`, with generated tables in `doc/ir/` and drop maps in `doc/img/`) |
 | `runs/` | run table, run records and pictures |
 
 ## Tools
@@ -85,6 +86,7 @@ SG13G2 kit in `$PDK_ROOT`. No file of the kit is copied into the repository.
 | `make scan-chains` | the scan chain description of the final database into `build/flow/handoff/` |
 | `make procedure-check` | the scan flush and netlist BIST against the test procedure |
 | `make procedure-figures FIGURES_RUN=...` | the chain table and BIST run times of the test procedure from one named run |
+| `make ir-report IR_BUILD=... IR_RUN=... IR_COMMIT=...` | the what-if runs of the shift IR script on one build folder's final database (about 30 minutes), then the tables and drop maps of the two IR drop reports from that folder's sign-off output and those runs (`make ir-tables` writes the tables and maps alone) |
 | `make signoff` | the whole rebuild from a clean checkout, hand-off views, `signoff run` and `make checks` |
 
 `make handoff` writes the Liberty view and the SPEF of each corner from a session with that
