@@ -112,6 +112,7 @@ module dps_tb;
       run_pulses();
       run_spi_master();
       run_queries();
+      run_frame_checks();
       run_watchdog();
     join_none
 

@@ -29,11 +29,29 @@
     end
   endtask
 
+  // Each plane's clock process also drives its links. A nibble is launched on the first core
+  // clock edge at least 2 ns after the receive edge, inside the links' 2 to 6 ns output window,
+  // so the launch shares a time step with the core clock instead of costing one of its own.
   task automatic run_rx_clock(input int plane);
+    int phase_ps;
+    int half_ps;
+    int launch_ps;
+    real launch_ns;
+    real rest_ns;
+    phase_ps = $rtoi(rx_phase_ns[plane] * 1000.0 + 0.5);
+    half_ps = $rtoi(half_ns * 1000.0 + 0.5);
+    launch_ps = ((phase_ps + 2000 + half_ps - 1) / half_ps) * half_ps - phase_ps;
+    launch_ns = launch_ps / 1000.0;
+    rest_ns = (2 * half_ps - launch_ps) / 1000.0;
     #(rx_phase_ns[plane]);
     forever begin
       rx_gen[plane] = 1'b1;
-      #(period_ns);
+      drive_plane(plane);
+      #(launch_ns);
+      if (launch_due[plane])
+        for (int link = 0; link < 4; link++)
+          rx_link[plane][link] = launch_nibble[plane][link];
+      #(rest_ns);
       rx_gen[plane] = 1'b0;
       #(period_ns);
     end
@@ -64,9 +82,18 @@
     #(real'(count) * period_ns);
   endtask
 
+  // The plane is spelt out in each wait, because an event that names a task's argument gets its
+  // own trigger at every call, and the simulator polls every trigger in every delta cycle
+  task automatic wait_rx_fall(input int plane);
+    if (plane == PLANE_A)
+      @(negedge rx_gen[PLANE_A]);
+    else
+      @(negedge rx_gen[PLANE_B]);
+  endtask
+
   // Stop or restart a receive clock while its generator is low, so no pulse is cut short
   task automatic set_rx_clock(input int plane, input bit running);
-    @(negedge rx_gen[plane]);
+    wait_rx_fall(plane);
     #(1.0);
     rx_run[plane] = running;
   endtask
@@ -75,7 +102,7 @@
   task automatic pause_rx_clock(input int plane, input int pulses);
     set_rx_clock(plane, 1'b0);
     repeat (pulses - 1)
-      @(negedge rx_gen[plane]);
+      wait_rx_fall(plane);
     set_rx_clock(plane, 1'b1);
   endtask
 
@@ -217,7 +244,10 @@
   bit pause_on_stop [2] = '{1'b0, 1'b0};
   longint paused_ticks [2] = '{0, 0};
 
-  // One nibble per edge, launched 4 ns after it and sampled at the next running edge
+  // One nibble per edge, launched by the clock process and sampled at the next running edge
+  logic [3:0] launch_nibble [2][4];
+  bit launch_due [2] = '{1'b0, 1'b0};
+
   task automatic drive_plane(input int plane);
     logic [3:0] nibble [4];
     longint position;
@@ -225,6 +255,7 @@
     int index;
     bit running;
     running = rx_run[plane];
+    launch_due[plane] = running;
     if (!running && pause_on_stop[plane]) begin
       paused_ticks[plane]++;
       rx_tick[plane]++;
@@ -248,15 +279,8 @@
       end
     end
     rx_tick[plane]++;
-    if (!running)
-      return;
-    #(4.0);
-    for (int link = 0; link < 4; link++)
-      rx_link[plane][link] = nibble[link];
+    launch_nibble[plane] = nibble;
   endtask
-
-  always @(posedge rx_gen[0]) drive_plane(PLANE_A);
-  always @(posedge rx_gen[1]) drive_plane(PLANE_B);
 
   // Start of an input frame in core cycles, extrapolated from the last one sent
   function automatic longint predicted_start(input int plane, input int link, input int frame);

@@ -385,6 +385,8 @@
   int out_nibble [4] = '{-1, -1, -1, -1};
   logic [15:0] out_shift [4];
   longint out_start [4];
+  longint frame_launch [4];
+  logic [3:0] frame_done = '0;
   logic [3:0] out_high [4];
   longint out_last_frame_start [4] = '{-1, -1, -1, -1};
   logic [7:0] out_parity [4][5];
@@ -514,7 +516,8 @@
       end
 
       if (index + 1 == FRAME_NIBBLES) begin
-        check_frame(link);
+        frame_launch[link] = out_start[link];
+        frame_done[link] = 1'b1;
         out_nibble[link] = 0;
         out_start[link] = out_start[link] + FRAME_CYCLES;
       end
@@ -522,6 +525,20 @@
   endtask
 
   always @(posedge tx_clk) sample_outputs();
+
+  // A whole frame is checked by its own process in the same time step, before the next nibble
+  // lands. Called from the sampler, the check's locals would be set up on every tx_clk edge.
+  task automatic run_frame_checks();
+    forever begin
+      wait (frame_done != 0);
+      /*verilator unroll_disable*/
+      for (int link = 0; link < 4; link++)
+        if (frame_done[link]) begin
+          frame_done[link] = 1'b0;
+          check_frame(link);
+        end
+    end
+  endtask
 
   function automatic int frame_of_launch(input int link, input longint launch);
     epoch_t epoch;
@@ -591,7 +608,7 @@
     bit all_match;
     int plane;
 
-    launch = out_start[link];
+    launch = frame_launch[link];
     frame = frame_of_launch(link, launch);
     if (frame < 1 || frame >= MAX_FRAMES) begin
       out_last_frame_start[link] = -1;
