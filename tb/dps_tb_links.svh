@@ -30,8 +30,8 @@
   endtask
 
   // Each plane's clock process also drives its links. A nibble is launched on the first core
-  // clock edge at least 2 ns after the receive edge, inside the links' 2 to 6 ns output window,
-  // so the launch shares a time step with the core clock instead of costing one of its own.
+  // clock edge at least 2.0 ns after the receive edge, which keeps it inside the 2.0 to 6.0 ns of
+  // the link timing and lets it share a time step with the core clock instead of adding one.
   task automatic run_rx_clock(input int plane);
     int phase_ps;
     int half_ps;
