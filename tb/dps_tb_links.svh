@@ -10,7 +10,7 @@
   assign rxa_clk = rx_gen[0] & rx_run[0];
   assign rxb_clk = rx_gen[1] & rx_run[1];
 
-  // The receive clocks toggle every core period, rounded to whole picoseconds like the core
+  // The receive clocks take four core half periods, counted in whole picoseconds like the core
   // half period, so that the two stay frequency-locked for the whole run.
   task automatic setup_clocks();
     real requested;
@@ -31,31 +31,37 @@
 
   // Each plane's clock process also drives its links. A nibble is launched on the first core
   // clock edge at least 2.0 ns after the receive edge, which keeps it inside the 2.0 to 6.0 ns of
-  // the link timing and lets it share a time step with the core clock instead of adding one.
+  // the link timing, and the clock falls on the core clock edge nearest its half period (a high
+  // time of 37.5 to 62.5%). Only the rising edge times the links, and neither step then costs the
+  // simulator a time step of its own.
   task automatic run_rx_clock(input int plane);
     int phase_ps;
     int half_ps;
     int launch_ps;
-    real launch_ns;
-    real rest_ns;
+    int fall_ps;
     phase_ps = $rtoi(rx_phase_ns[plane] * 1000.0 + 0.5);
     half_ps = $rtoi(half_ns * 1000.0 + 0.5);
-    launch_ps = ((phase_ps + 2000 + half_ps - 1) / half_ps) * half_ps - phase_ps;
-    launch_ns = launch_ps / 1000.0;
-    rest_ns = (2 * half_ps - launch_ps) / 1000.0;
+    launch_ps = next_core_edge_ps(phase_ps + 2000, half_ps) - phase_ps;
+    fall_ps = next_core_edge_ps(phase_ps + 2 * half_ps - half_ps / 2, half_ps) - phase_ps;
     #(rx_phase_ns[plane]);
     forever begin
       rx_gen[plane] = 1'b1;
       drive_plane(plane);
-      #(launch_ns);
+      #(launch_ps / 1000.0);
       if (launch_due[plane])
         for (int link = 0; link < 4; link++)
           rx_link[plane][link] = launch_nibble[plane][link];
-      #(rest_ns);
+      if (fall_ps > launch_ps)
+        #((fall_ps - launch_ps) / 1000.0);
       rx_gen[plane] = 1'b0;
-      #(period_ns);
+      #((4 * half_ps - fall_ps) / 1000.0);
     end
   endtask
+
+  // Time of the first core clock edge, rising or falling, at or after a time in picoseconds
+  function automatic int next_core_edge_ps(input int time_ps, input int half_ps);
+    return ((time_ps + half_ps - 1) / half_ps) * half_ps;
+  endfunction
 
   // Core cycle n is the one that starts at the n-th rising edge of clk_core
   function automatic longint now_cycle();
