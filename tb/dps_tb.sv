@@ -111,8 +111,6 @@ module dps_tb;
       run_rx_clock(PLANE_B);
       run_pulses();
       run_spi_master();
-      run_queries();
-      run_frame_checks();
       run_watchdog();
     join_none
 

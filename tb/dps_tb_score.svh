@@ -387,6 +387,7 @@
   longint out_start [4];
   longint frame_launch [4];
   logic [3:0] frame_done = '0;
+  int frames_sampled = 0;
   logic [3:0] out_high [4];
   longint out_last_frame_start [4] = '{-1, -1, -1, -1};
   logic [7:0] out_parity [4][5];
@@ -518,6 +519,7 @@
       if (index + 1 == FRAME_NIBBLES) begin
         frame_launch[link] = out_start[link];
         frame_done[link] = 1'b1;
+        frames_sampled++;
         out_nibble[link] = 0;
         out_start[link] = out_start[link] + FRAME_CYCLES;
       end
@@ -526,19 +528,17 @@
 
   always @(posedge tx_clk) sample_outputs();
 
-  // A whole frame is checked by its own process in the same time step, before the next nibble
-  // lands. Called from the sampler, the check's locals would be set up on every tx_clk edge.
-  task automatic run_frame_checks();
-    forever begin
-      wait (frame_done != 0);
-      /*verilator unroll_disable*/
-      for (int link = 0; link < 4; link++)
-        if (frame_done[link]) begin
-          frame_done[link] = 1'b0;
-          check_frame(link);
-        end
-    end
-  endtask
+  // A whole frame is checked by a block of its own in the same time step, before the next nibble
+  // lands. Inlined into the sampler, the check would set up all of its locals on every tx_clk
+  // edge, and as a waiting process it would be built without optimization (see the queries).
+  always @(frames_sampled) begin
+    /*verilator unroll_disable*/
+    for (int link = 0; link < 4; link++)
+      if (frame_done[link]) begin
+        frame_done[link] = 1'b0;
+        check_frame(link);
+      end
+  end
 
   function automatic int frame_of_launch(input int link, input longint launch);
     epoch_t epoch;
@@ -687,10 +687,13 @@
 
       states = decide(link, slot, frame, base_states[link][slot]);
       kept = '0;
+      // Nested, because the simulator evaluates both sides of the && and would compare the slot
+      // for all 32 states
       /*verilator unroll_disable*/
       for (int state = 0; state < 32; state++)
-        if (states[state] && slot_consistent(link, slot, frame, state / 16, data[state / 16]))
-          kept[state] = 1'b1;
+        if (states[state])
+          if (slot_consistent(link, slot, frame, state / 16, data[state / 16]))
+            kept[state] = 1'b1;
 
       if (kept == '0) begin
         fail($sformatf("tx_link%0d frame %0d slot %0d payload matches no allowed selection (states %08h): %s, %s",
@@ -842,8 +845,9 @@
     endcase
   endfunction
 
-  // Scoreboard queries from the test sequences run in one process, so the selection model is
-  // built a few times only and not once per call
+  // Scoreboard queries from the test sequences are answered by one block, so the selection model
+  // is built a few times only and not once per call. It is a block and not a waiting process,
+  // because the bench build compiles long processes without optimization.
   localparam int QUERY_PLANES  = 1;
   localparam int QUERY_COUNTER = 2;
 
@@ -853,19 +857,16 @@
   logic [1:0] query_planes [20];
   int query_range [4];
 
-  task automatic run_queries();
-    forever begin
-      wait (query_kind != 0);
-      if (query_kind == QUERY_PLANES) begin
-        /*verilator unroll_disable*/
-        for (int k = 0; k < 20; k++)
-          query_planes[k] = planes_of(states_at(k / 5, k % 5, query_frame));
-      end else begin
-        monitor_range(query_pair, query_frame, query_range[0], query_range[1], query_range[2], query_range[3]);
-      end
-      query_kind = 0;
+  always @(query_kind) begin
+    if (query_kind == QUERY_PLANES) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 20; k++)
+        query_planes[k] = planes_of(states_at(k / 5, k % 5, query_frame));
+    end else if (query_kind == QUERY_COUNTER) begin
+      monitor_range(query_pair, query_frame, query_range[0], query_range[1], query_range[2], query_range[3]);
     end
-  endtask
+    query_kind = 0;
+  end
 
   task automatic allowed_planes(input int frame, output logic [1:0] planes [20]);
     query_frame = frame;
