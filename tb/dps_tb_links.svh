@@ -10,7 +10,7 @@
   assign rxa_clk = rx_gen[0] & rx_run[0];
   assign rxb_clk = rx_gen[1] & rx_run[1];
 
-  // The receive clocks toggle every core period, rounded to whole picoseconds like the core
+  // The receive clocks take four core half periods, counted in whole picoseconds like the core
   // half period, so that the two stay frequency-locked for the whole run.
   task automatic setup_clocks();
     real requested;
@@ -29,15 +29,39 @@
     end
   endtask
 
+  // Each plane's clock process also drives its links. A nibble is launched on the first core
+  // clock edge at least 2.0 ns after the receive edge, which keeps it inside the 2.0 to 6.0 ns of
+  // the link timing, and the clock falls on the core clock edge nearest its half period (a high
+  // time of 37.5 to 62.5%). Only the rising edge times the links, and neither step then costs the
+  // simulator a time step of its own.
   task automatic run_rx_clock(input int plane);
+    int phase_ps;
+    int half_ps;
+    int launch_ps;
+    int fall_ps;
+    phase_ps = $rtoi(rx_phase_ns[plane] * 1000.0 + 0.5);
+    half_ps = $rtoi(half_ns * 1000.0 + 0.5);
+    launch_ps = next_core_edge_ps(phase_ps + 2000, half_ps) - phase_ps;
+    fall_ps = next_core_edge_ps(phase_ps + 2 * half_ps - half_ps / 2, half_ps) - phase_ps;
     #(rx_phase_ns[plane]);
     forever begin
       rx_gen[plane] = 1'b1;
-      #(period_ns);
+      drive_plane(plane);
+      #(launch_ps / 1000.0);
+      if (launch_due[plane])
+        for (int link = 0; link < 4; link++)
+          rx_link[plane][link] = launch_nibble[plane][link];
+      if (fall_ps > launch_ps)
+        #((fall_ps - launch_ps) / 1000.0);
       rx_gen[plane] = 1'b0;
-      #(period_ns);
+      #((4 * half_ps - fall_ps) / 1000.0);
     end
   endtask
+
+  // Time of the first core clock edge, rising or falling, at or after a time in picoseconds
+  function automatic int next_core_edge_ps(input int time_ps, input int half_ps);
+    return ((time_ps + half_ps - 1) / half_ps) * half_ps;
+  endfunction
 
   // Core cycle n is the one that starts at the n-th rising edge of clk_core
   function automatic longint now_cycle();
@@ -64,9 +88,18 @@
     #(real'(count) * period_ns);
   endtask
 
+  // The plane is spelt out in each wait, because an event that names a task's argument gets its
+  // own trigger at every call, and the simulator polls every trigger in every delta cycle
+  task automatic wait_rx_fall(input int plane);
+    if (plane == PLANE_A)
+      @(negedge rx_gen[PLANE_A]);
+    else
+      @(negedge rx_gen[PLANE_B]);
+  endtask
+
   // Stop or restart a receive clock while its generator is low, so no pulse is cut short
   task automatic set_rx_clock(input int plane, input bit running);
-    @(negedge rx_gen[plane]);
+    wait_rx_fall(plane);
     #(1.0);
     rx_run[plane] = running;
   endtask
@@ -75,7 +108,7 @@
   task automatic pause_rx_clock(input int plane, input int pulses);
     set_rx_clock(plane, 1'b0);
     repeat (pulses - 1)
-      @(negedge rx_gen[plane]);
+      wait_rx_fall(plane);
     set_rx_clock(plane, 1'b1);
   endtask
 
@@ -217,7 +250,10 @@
   bit pause_on_stop [2] = '{1'b0, 1'b0};
   longint paused_ticks [2] = '{0, 0};
 
-  // One nibble per edge, launched 4 ns after it and sampled at the next running edge
+  // One nibble per edge, launched by the clock process and sampled at the next running edge
+  logic [3:0] launch_nibble [2][4];
+  bit launch_due [2] = '{1'b0, 1'b0};
+
   task automatic drive_plane(input int plane);
     logic [3:0] nibble [4];
     longint position;
@@ -225,6 +261,7 @@
     int index;
     bit running;
     running = rx_run[plane];
+    launch_due[plane] = running;
     if (!running && pause_on_stop[plane]) begin
       paused_ticks[plane]++;
       rx_tick[plane]++;
@@ -248,15 +285,8 @@
       end
     end
     rx_tick[plane]++;
-    if (!running)
-      return;
-    #(4.0);
-    for (int link = 0; link < 4; link++)
-      rx_link[plane][link] = nibble[link];
+    launch_nibble[plane] = nibble;
   endtask
-
-  always @(posedge rx_gen[0]) drive_plane(PLANE_A);
-  always @(posedge rx_gen[1]) drive_plane(PLANE_B);
 
   // Start of an input frame in core cycles, extrapolated from the last one sent
   function automatic longint predicted_start(input int plane, input int link, input int frame);
