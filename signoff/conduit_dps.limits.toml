@@ -93,3 +93,9 @@ load_ff = 10000                    # 10 pF board load on every output
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 1.0
+
+# Die outline, fixed at RTL freeze by the pad ring at minimum pitch: 2,160 um by 2,160 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 4665600
