@@ -142,3 +142,48 @@ their plusargs (``test=NAME``).
        plane is alive. The slot moves without hold-off at its next first payload byte unless it
        is forced.
      - ``test=deadplane`` (all-ones from the death to the next first payload byte)
+
+Surviving mutants
+=================
+
+Two mutants of the sign-off draw survive every bench run, in the release run (commit 91400fb) and
+again after the bench was made faster (run record *Bench time*). Neither can change a pin, so no
+test can kill them, and the RTL stays as it is. The argument for each follows.
+
+Monitor SRAM read enable during a write. The mutant holds ``A_REN`` of the 64x64 macro at 1
+(``~write`` stuck at 1 in ``dps_sram_1p_64x64``). A write then also reads, and the macro's
+write-through puts the word just written on ``A_DOUT``, where the original keeps the last word
+read. The monitor only looks at ``A_DOUT`` through the register beside the macro, and only in the
+two cycles after a read, when no other access has reached the macro:
+
+* a register read is answered from the word that its own read left in that register, in the cycle
+  after the capture step, and ``MON`` and ``MON_HIGH`` are loaded only on that answer (a read
+  during a clear or during BIST is answered with zero without touching the macro);
+* the read-modify-write of the walk takes the count from the same register in its modify step, two
+  cycles after its read, and the write-back follows it;
+* the BIST collar compares words read through the BIST port, whose ``A_BIST_REN`` the mutant leaves
+  alone, and in both test modes the register takes the write data instead of ``A_DOUT``.
+
+So a word put on ``A_DOUT`` by a write is overwritten by the next read before anything uses the
+register, and the mutant is equivalent.
+
+Aligner recheck after BIST. The mutant holds the BIST controller's clear at 0 in the recheck term of
+a link's drop condition (``check_fail | stalled | rx_reset[link] | quiesce | recheck`` in
+``dps_aligner``, link 2 in the draw). The controller ends every BIST command that raised quiesce by
+dropping quiesce and raising clear on the same edge (step 5 of the memory BIST sequence in the
+specification), and clear lasts one cycle. In the cycle in which recheck is high, quiesce was
+therefore high in the cycle before, and it has already made every link not alive and cleared every
+fresh bit. A link leaves the not-alive state only through a load, and a load needs the fresh bit,
+so in that cycle no link can move, with or without the recheck term, and no link-lost alarm can be
+raised. A core reset in between changes nothing, because it resets the controller and the aligner
+together. The recheck term of the drop condition can never act, and the mutant is equivalent for
+every link.
+
+The term is kept as a second guard for the rule that no link is read after BIST until it has passed
+a byte-0 check on a frame start written after the march. Quiesce enforces that rule today, and
+recheck would enforce it alone if the controller ever let the march run on a buffer whose link
+quiesce did not hold down, for example after a change that quiesced only the planes that
+acknowledged the stop. Such a link would stay alive through the march, read on into the words the
+march left in its buffer (all zeros, the last background written) and pass them as traffic until
+its next byte-0 check. With the term, every link goes down at the clear and reloads from a new
+frame start.
