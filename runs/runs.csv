@@ -22,3 +22,4 @@ second pass A (fill and root buffers),GDS; sign-off stopped after placement and 
 second pass B (test-mode hold step),GDS and sign-off,-4.796,-72.77 (tx_link),-1.415 (shift),0,0 router; 44656 off-grid fill and 112 NW.b1 deck markers,606848,second_pass.rst
 second pass C (tx_link hold left out of two-corner repair),GDS and sign-off,0.133,0.000,-1.422 (shift),0,0 router; 2 fill-density windows and 112 NW.b1 deck markers,605322,second_pass.rst
 second pass release (make signoff),GDS sign-off and own checks,0.118,0.000,-0.193 (shift),0,0,605621,second_pass.rst
+bench time,RTL bench with coverage and mutants,,,,,,,bench_time.rst

@@ -94,3 +94,8 @@ The RTL was frozen after the reset synchronizer fix found by the scan flush
 
 Every open item stands in `signoff/pending` with its figure and cause. The bench has no open item
 (`tb/pending` is absent).
+
+The nine bench runs take 85.8 billion instructions in sign-off's build, against 160.8 billion for
+the release bench. Three runs at commit 25abc06 measured 17 to 24 s of CPU against the 40 s budget
+in `design.json`, where the release run's bench took 40.5 s (run record *Bench time*). Both
+surviving mutants are equivalent, as the design review argues under *Surviving mutants*.
