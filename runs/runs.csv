@@ -24,3 +24,4 @@ second pass C (tx_link hold left out of two-corner repair),GDS and sign-off,0.13
 second pass release (make signoff),GDS sign-off and own checks,0.118,0.000,-0.193 (shift),0,0,605621,second_pass.rst
 hand-off of the release database,hand-off views written and read back (make handoff),,,,,,,handoff_views.rst
 pad ring table,floorplan (pad ring cells as in the release floorplan),,,,,,,top_layer_and_pins.rst
+bench time,RTL bench with coverage and mutants,,,,,,,bench_time.rst
