@@ -63,8 +63,9 @@ place-report:
 # Hold in the test modes, one session for each corner and mode, on the database of the tree
 TEST_HOLD = $(BUILD)/objects/test_mode_hold.done
 TEST_HOLD_STEPS = fast:capture fast:shift slow:capture slow:shift
-# Routed and extracted, the group clocks reached the synchronizers 0.4 ns later than the estimate,
-# while the output chains came within 0.05 ns of sign-off
+# Routed and extracted, the group clocks reached the synchronizers 0.4 ns later than the estimate
+# and the link outputs ended up to 0.36 ns short of it, while the SPI output chains came within
+# 0.05 ns of sign-off
 TEST_HOLD_MARGIN = 0.5
 TEST_HOLD_OUTPUT_MARGIN = 0.15
 

@@ -60,7 +60,8 @@ proc driver {iterm} {
   return NULL
 }
 
-# Wire of every net, as a count of its path elements, to find the nets that the router changed
+# Wire of every net, as a count of its path elements without patches, to find the nets that the
+# router changed
 proc wire_sizes {} {
   set sizes [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -69,13 +70,46 @@ proc wire_sizes {} {
     if {$wire ne "NULL"} {
       set decoder [odb::dbWireDecoder]
       $decoder begin $wire
-      while {[$decoder next] != 7} {
-        incr size
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode != $odb::dbWireDecoder_RECT} {
+          incr size
+        }
       }
     }
     dict set sizes [$net getName] $size
   }
   return $sizes
+}
+
+# Path of a wire without its patches: opcodes and points
+proc wire_path {wire} {
+  set path {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_RECT} {
+      continue
+    }
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lappend path [$decoder getPoint]
+    } else {
+      lappend path $opcode
+    }
+  }
+  return $path
+}
+
+# The router of this session reads the routed nets without the small rectangles that the first
+# detailed route added for minimum area, and writes every net back without them. So each wire is
+# kept aside, and put back wherever the router left the net's path as it was.
+set kept [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    dict set kept [$net getName] [list $copy [wire_path $wire]]
+  }
 }
 
 remove_fillers
@@ -100,13 +134,13 @@ dict for {port cells} $wanted {
       -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
     incr inserted
   }
-  set new_driver [driver $pad_pin]
-  $new_driver setDoNotTouch 1
   lappend touched [$pad_pin getNet]
   utl::info FLW 994 "$port: $cells delay cells in front of its pad."
 }
 
-# Every net on a changed chain is routed again
+# Every net on a changed chain is routed again. global_connect skips a dont_touch cell, so the
+# supplies go on first.
+global_connect
 foreach inst [$block getInsts] {
   if {[string match eco_hold* [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -163,11 +197,26 @@ for {set round 0} {$round < 3} {incr round} {
 if {$round == 3} {
   utl::error FLW 998 "The router still changes untouched nets after three rounds."
 }
+
 if {[check_antennas]} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+set restored 0
+dict for {name entry} $kept {
+  lassign $entry copy path
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [lsearch -exact -sorted $rerouted $name] < 0 && [$net getWire] ne "NULL" &&
+      [wire_path [$net getWire]] eq $path} {
+    $copy attach $net
+    incr restored
+  } else {
+    odb::dbWire_destroy $copy
+  }
+}
+utl::info FLW 989 "$restored of [dict size $kept] routed nets keep their wires as the first route left them."
 
 # Every driver must be extracted whole, as sign-off's parasitics check wants it
 define_process_corner -ext_model_index 0 X

@@ -9,10 +9,11 @@
 # short register behind an input, one cell per pin and round.
 #
 # The margins come from the routed figures. Routed group clocks reach the input synchronizers up
-# to 0.4 ns later than the placement estimate, so inputs keep 0.5 ns. On the outputs the estimate
-# came within 0.05 ns of sign-off, and every cell there also counts against the functional bound
-# at the slow corner, so outputs keep 0.15 ns. The cells are marked dont_touch, since the repairs
-# at global route took three of them out of each SPI output chain to gain functional setup.
+# to 0.4 ns later than the placement estimate, so inputs keep 0.5 ns, and so do the link outputs,
+# which routed up to 0.36 ns short of their estimate. On the SPI outputs the estimate came within
+# 0.05 ns of sign-off, and every cell there also counts against the functional bound at the slow
+# corner, so they keep 0.15 ns. The cells are marked dont_touch, since the repairs at global route
+# took three of them out of each SPI output chain to gain functional setup.
 #
 # tx_link is timed against tx_clk in functional mode with about 0.4 ns of setup slack and 5.7 ns
 # of hold slack, so tx_clk then gets one delay cell more than the longest chain on a link output.
@@ -55,7 +56,7 @@ proc short_pins {margin output_margin} {
     set end [get_property $path endpoint]
     set slack [get_property $path slack]
     if {[sta::Pin_is_top_level_port $end]} {
-      if {$slack < $output_margin} {
+      if {$slack < ([string match tx_link* [get_full_name $end]] ? $margin : $output_margin)} {
         lappend found [list output [get_full_name $end]]
       }
     } elseif {[sta::Pin_is_top_level_port $start] && $slack < $margin} {
@@ -121,7 +122,9 @@ while {$longest && [chain_length $clock_pin] < $longest + 1} {
 }
 utl::info FLW 982 "tx_clk: $added delay cells, [chain_length $clock_pin] in front of its pad."
 
-# Later repairs work on the functional constraints alone and would take these cells out again
+# Later repairs work on the functional constraints alone and would take these cells out again.
+# global_connect skips a dont_touch cell, so the supplies go on first.
+global_connect
 foreach inst [$block getInsts] {
   if {[string match {output_hold*} [$inst getName]] || [string match {input_hold*} [$inst getName]] ||
       [string match {tx_clk_delay*} [$inst getName]]} {
