@@ -96,18 +96,18 @@ eco_pins = $(BUILD)/objects/eco_hold_$(1)_$(2).pins
 $(ECO_HOLD): $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold_scan.tcl flow/scripts/eco_hold_apply.tcl \
   flow/sdc/shift.sdc flow/sdc/capture.sdc
 	for mode in $(ECO_MODES); do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=fast TEST_MODE=$$mode \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=fast TEST_MODE=$$mode ECO_INPUT=5_3_fillcell.odb \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_PINS=$(call eco_pins,before,$$mode) \
 	    RUN_LOG_NAME_STEM=5_4_eco_scan_$$mode > /dev/null || exit 1; \
 	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_apply.tcl CORNERS=fast ECO_RCX_RULES=$(ECO_RCX_RULES) \
 	  ECO_PINS="$(foreach mode,$(ECO_MODES),$(call eco_pins,before,$(mode)))" RUN_LOG_NAME_STEM=5_5_eco_apply > /dev/null
 	for mode in $(ECO_MODES); do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=fast TEST_MODE=$$mode \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=fast TEST_MODE=$$mode ECO_INPUT=5_route.odb \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_PINS=$(call eco_pins,after,$$mode) \
 	    RUN_LOG_NAME_STEM=5_6_eco_check_$$mode > /dev/null || exit 1; \
 	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=slow TEST_MODE=func \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=slow TEST_MODE=func ECO_INPUT=5_route.odb \
 	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=1.12 ECO_PINS=$(call eco_pins,after,func) \
 	  RUN_LOG_NAME_STEM=5_6_eco_check_func > /dev/null
 	grep -h "FLW-099[1-6]" $(BUILD)/logs/5_4_eco_scan_*.log $(BUILD)/logs/5_5_eco_apply.log $(BUILD)/logs/5_6_eco_check_*.log

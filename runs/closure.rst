@@ -47,6 +47,26 @@ extracted; that check failed on the trial database and passed once the net was r
 Where the ECO lengthens a link output, ``tx_clk`` gets as many cells as the longest added chain,
 so that the links keep their functional setup against it.
 
+The second trial run (``make signoff`` at commit 54e1503, 6 threads) showed two more faults of the
+new steps in sign-off::
+
+    fail rules/Min_Area/Metal2: 8167 in build/signoff/conduit_dps/routing/violations.txt: ...
+    fail pins: 448 supply pins are on no net of their kind (global_connect ties cells that were
+      added late): output_hold12224/VDD, output_hold12224/VSS, ...
+
+The database held 46,875 of the small rectangles that detailed routing adds for minimum area
+before the ECO and none after it. Step by step on a copy of the release database, global routing
+and the router kept them (46,627 before, 46,625 after the router), and ``extract_parasitics``, which
+the ECO ran for its check of whole extraction, removed all of them from the database in memory,
+which the ECO then wrote. The ECO now writes the database first and extracts afterwards. It also
+reads the routed database with its fill cells (``5_3_fillcell.odb``) and writes ``5_route.odb``,
+so it can run again, and it keeps each wire aside and puts it back wherever its router left the
+net's path unchanged. And ``global_connect`` skips a cell marked ``dont_touch``, so the test-mode
+step and the ECO now connect the supplies of their cells before they mark them. The same trial
+run also showed that the link outputs came out of routing up to 0.36 ns short of the test-mode
+step's estimate, where the SPI outputs had come within 0.05 ns, so the link outputs keep 0.5 ns in
+that step and the ECO is left with less to do.
+
 BIST enable slew
 ----------------
 

@@ -1,9 +1,10 @@
 # Delay cells in front of the output pads that the scans found short of hold, on the routed
-# database: incremental global route, detailed route of the touched nets, fill cells again
+# database: incremental global route, detailed route of the touched nets, fill cells again. The
+# ECO reads the routed database with its fill cells and writes 5_route.odb, so it can run again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 
@@ -38,6 +39,7 @@ if {$link_cells} {
 
 if {[dict size $wanted] == 0} {
   utl::info FLW 992 "No output short of hold: the routed database stands."
+  write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
@@ -99,9 +101,9 @@ proc wire_path {wire} {
   return $path
 }
 
-# The router of this session reads the routed nets without the small rectangles that the first
-# detailed route added for minimum area, and writes every net back without them. So each wire is
-# kept aside, and put back wherever the router left the net's path as it was.
+# The router of this session writes back nets that it did not route, and a few of them lost the
+# small rectangles that the first detailed route added for minimum area. So each wire is kept
+# aside, and put back wherever the router left the net's path as it was.
 set kept [dict create]
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -218,7 +220,15 @@ dict for {name entry} $kept {
 }
 utl::info FLW 989 "$restored of [dict size $kept] routed nets keep their wires as the first route left them."
 
-# Every driver must be extracted whole, as sign-off's parasitics check wants it
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+utl::info FLW 995 "$inserted delay cells on [dict size $wanted] outputs."
+write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Every driver must be extracted whole, as sign-off's parasitics check wants it. The extractor
+# drops the routing's minimum-area patches from the database it reads, so it runs once the
+# database is written.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_5_eco.spef
@@ -237,8 +247,3 @@ if {$partial} {
     [join [lrange [split $listed "\n"] 1 6] { }]"
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-utl::info FLW 995 "$inserted delay cells on [dict size $wanted] outputs."
-write_db $::env(RESULTS_DIR)/5_route.odb

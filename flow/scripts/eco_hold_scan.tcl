@@ -3,7 +3,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 read_sdc $::env(FLOW_SDC_DIR)/$::env(TEST_MODE).sdc
 set_propagated_clock [all_clocks]
 
