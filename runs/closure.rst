@@ -104,3 +104,33 @@ The first trial run also failed sign-off's clock slew at the typical corner on o
 (200.58 ps against 150). The tree builder had hung it on an upper net of the receive tree, 555 um
 from that net's driver. A register more than 250 um from its tree driver now gets a leaf buffer of
 its own (35 registers on the trial run's tree).
+
+Trial runs
+----------
+
+Trial 1 was ``make flow`` on 8 threads from a clean clone at commit ca77d14, with the scripts of
+bee4e19 from the clock tree on, and sign-off's timing groups alone (``--only
+parasitics,slack,electrical,clocks``) on its final database. Output hold in shift and the BIST
+enable slew passed, and sign-off asked for both pending rows to go::
+
+    fail pending/output_hold/shift/*: nothing fails under the pending row ... remove the row
+    fail pending/slew/*: nothing fails under the pending row ... remove the row
+
+It failed on the trunk net that the ECO had left open, and on the clock slew of the register that
+the tree builder had hung 555 um from its driver (both above). The held-net report passed on all
+980 held nets at the three corners.
+
+Trial 2 was ``make signoff`` on 6 threads at commit 54e1503 (the clock tree and the ECO fixes
+above, before the lock file of the die outline was copied in), with the whole sign-off run and
+every own check. The own checks all passed, the clock report among them::
+
+    core     clk_core      4709      9    2.443    1.936    0.507
+    out      clk_out         26      0    2.201    2.035    0.167
+    core+out               4735           2.443    1.936    0.507
+    CLOCKS func PASS: insertion within 3.5 ns of the clk_core pad, skew within 0.6 ns in every
+      domain and from core to clk_out, clock-generating registers met ...
+
+Sign-off failed on the stale lock copy, the two pending rows that no longer failed, the lost
+minimum-area patches (routing and DRC, 27,316 markers, with four Metal2 width and spacing markers
+beside them), and the 448 unconnected supply pins, which also stopped the IR check. Parasitics,
+LVS, clocks, crossings, equivalence, power and the gate-level bench passed.
