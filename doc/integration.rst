@@ -315,25 +315,20 @@ die inside the seal ring on every metal layer up to TopMetal2.
 Open items
 ==========
 
-The design is not signed off. The release run of the second pass (``make signoff`` at commit
-91400fb) left the items below, which the sign-off configuration lists as open with their figures
-and causes. This table follows that list and is replaced with the next full run.
+Release 1.0 (commit b62df75) is not signed off. Its release run ended ``SIGNOFF OPEN`` with one
+item open, which ``signoff/pending`` lists as a fault of the sign-off command, and the project's
+own checks all passed on that database.
 
-.. list-table:: Open items of the release
+.. list-table:: Open items of release 1.0
    :header-rows: 1
 
    * - item
      - figure
      - effect at the pins
-   * - tester's hold on ``spi_miso`` and ``irq`` in ``shift``, fast corner
-     - -0.193 ns against the 4 ns hold
-     - the two pins can change 0.2 ns inside the tester's hold window in shift
-   * - slew on ``A_BIST_EN`` and ``B_BIST_EN`` of the link 0 SRAM
-     - 1.03 ns against 1.0 ns
+   * - top routing layer of the routing check
+     - the 61 signal ports are the bond pads, which the kit draws on TopMetal2; no signal or clock
+       wire lies above Metal5 outside the pads (``make check-top-layer``)
      - none
-   * - core clock skew, project check
-     - 1.77 ns against 0.6 ns, from the output clock divider on the trunk root
-     - none, sign-off timing includes it
-   * - top routing layer limit
-     - bond pads on TopMetal2, signal wires on Metal1 to Metal5
-     - none
+   * - hold at the fast corner in ``capture`` and ``shift`` on one scan path
+     - +0.017 ns, met with the least margin of any path
+     - none while the margin holds

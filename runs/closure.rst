@@ -134,3 +134,56 @@ Sign-off failed on the stale lock copy, the two pending rows that no longer fail
 minimum-area patches (routing and DRC, 27,316 markers, with four Metal2 width and spacing markers
 beside them), and the 448 unconnected supply pins, which also stopped the IR check. Parasitics,
 LVS, clocks, crossings, equivalence, power and the gate-level bench passed.
+
+Release 1.0 run
+---------------
+
+The release 1.0 run (``make signoff THREADS=8`` at commit b62df75, ``runs/release_1_0.rst``) ended
+``SIGNOFF OPEN`` with the top-layer item of the routing check as its only open item, and every own
+check passed. Before and after, from sign-off (the second pass's release run at 91400fb against the
+release 1.0 run at b62df75):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - second pass
+     - release 1.0
+   * - output hold, ``shift``, fast corner (``spi_miso``, ``irq``)
+     - -0.193 ns
+     - +0.149 ns (``irq``)
+   * - output hold, ``capture``, fast corner
+     - met
+     - +0.398 ns
+   * - hold, ``func``, fast corner
+     - +0.038 ns
+     - +0.069 ns
+   * - hold, ``capture``, fast corner
+     - +0.021 ns
+     - +0.017 ns
+   * - setup, ``func``, slow corner, pin bounds
+     - +0.118 ns (``irq``, 13 ns bound)
+     - +0.622 ns (``spi_miso``, 14.28 ns bound)
+   * - setup, ``func``, slow corner, register to register
+     - not reported apart
+     - +1.034 ns (link 4 SRAM read)
+   * - slew on the link 0 BIST enable pins, slow corner
+     - 1.03 ns against 1.0
+     - met (``electrical`` passed)
+   * - held nets, own report, three corners
+     - slew -0.030 ns, fanout -4
+     - 979 nets within their limits at the three corners
+   * - core skew over data sinks, own report
+     - 0.451 ns (1.765 ns with the divider)
+     - 0.505 ns
+   * - core and ``clk_out`` leaves together
+     - 0.622 ns
+     - 0.505 ns
+   * - sign-off verdict
+     - FAIL (slack, electrical), routing top layer open
+     - OPEN (routing top layer only)
+
+Hold in ``capture`` lost 4 ps. Its worst path is a scan path from the selector into link 6's
+write pointer, which crosses clock domains in functional mode, where the flow repairs hold and
+such a path has no hold check. No step of the flow repairs hold inside the test modes, so that
+path keeps what the tree balance leaves. This is the one margin of the list that was not kept.

@@ -8,48 +8,57 @@ IHP SG13G2 with a 140 MHz core clock, nine SRAM macros and about 25,000 placed c
 pad-limited ring of 73 pads (2,160 um square), with full scan in four staggered shift groups and
 memory BIST.
 
-![Routed chip with seal ring](runs/img/layout.png)
+![Routed chip of release 1.0, with seal ring and fill](runs/img/layout.png)
 
-**The design is not signed off.** The release run of the second pass rebuilt the chip from a clean
-checkout to a routed, filled and sealed GDS with `make signoff`. Sign-off's DRC (with density),
-LVS, antenna, IR, crossings, equivalence and gate-level checks are clean. Sign-off failed on two
-small misses, spi_miso and irq 0.19 ns short of the tester's hold at the fast corner in shift and
-1.03 ns slew against 1.0 on two BIST enable pins, which now stand in `signoff/pending`
-(`runs/second_pass.rst`). The project's clock report finds the core and `clk_out` leaves 0.622 ns
-apart against 0.6 (`runs/clock_report.rst`). The RTL is frozen.
+## Release 1.0
+
+Release 1.0 is commit b62df75. One `make signoff THREADS=8` in a fresh clone of that commit, the
+release 1.0 run (`runs/release_1_0.rst`), rebuilt the chip from the RTL to a routed, filled and
+sealed GDS, wrote the hand-off views (`make handoff`), ran `signoff run` and every check of the
+project's own. The picture above is that run's GDS.
+
+**The design is not signed off.** Sign-off ended `SIGNOFF OPEN`, with one open item: the routing
+check's top-layer item, which counts the 61 signal ports, and these are the bond pads that the kit
+draws on TopMetal2. That item is a fault of the command on a padded die (`signoff/pending`), and
+`make check-top-layer` stands in for it and passes. Every other check of sign-off passed, DRC with
+density, LVS, timing in all four modes at three corners and IR among them. `signoff run --release`
+on the same database ended `SIGNOFF FAIL`, on the same top-layer item and on the record check,
+which compared the run with the figures of the second pass. The RTL is frozen.
 
 ## Targets and results
 
-All figures come from the run named beside them; the run records are in `runs/`. "Release" is
-the `make signoff` run of the second pass.
+Every figure comes from the release 1.0 run at commit b62df75 unless the table names another run.
+The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, `bytes_per_cycle` of the workload | 1.0 | 1.0 | release (sign-off bench) |
-| setup, every mode, slow corner, extracted | 0 ns | +0.118 ns (`func`, irq pin), +7.29 (`shift`), +16.05 (`capture`) | release |
-| hold, `func` and `bist`, slow and fast | 0 ns | +0.191 and +0.038 ns | release |
-| hold, `capture`, slow and fast | 0 ns | +0.163 and +0.021 ns | release |
-| hold, `shift`, slow and fast | 0 ns | +0.191 ns; -0.193 ns at the fast corner on spi_miso and irq, open | release |
-| slew, capacitance, fanout | the kit's limits | 1.03 ns against 1.0 on two BIST enable pins, open | release |
-| core clock insertion from the pad | 3.5 ns | 2.62 ns (sign-off), 2.41 ns (own script, latest sink) | release |
-| skew per domain, over the sinks that exchange data | 0.6 ns | core 0.45 ns, rxa 0.39, rxb 0.37, out 0.03; core and `clk_out` leaves together 0.62 ns, open | release database, `runs/clock_report.rst` |
-| skew per shift group | 0.6 ns | within 0.6 ns in every group | release (`make report-clocks`) |
-| clock-generating registers, data input slack | 0 ns | divider +2.29 / +2.79 ns (slow setup / hold), +5.12 / +1.09 (fast); phase counter +0.36 and more | release database, `runs/clock_report.rst` |
-| SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.00 to 0.42 ns | release database, `runs/clock_report.rst` |
-| hold buffers | 8% of cell area | 4.30% (1,595 cells) | release database, corrected script |
-| static drop, functional workload, per rail | 1.6% at its own power | VDD 0.41% (4.88 mV), VSS 0.28% (3.37 mV) at 41.7 mW in the core (94.0 mW with the pads) | release (sign-off `ir`) |
-| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.15% (1.85 mV), VSS 0.13% (1.50 mV) at 18.9 mW in the core | release database, shift IR script at 4c0538f (`make ir-runs`) |
-| static drop at 1.25 times the worse workload (functional) | 2% | VDD 0.51%, VSS 0.35% | release, scaled, and re-run by the shift IR script at 4c0538f |
-| scan chains | 8, within 5% of the mean | 8 chains of 717 to 742 registers, 1.8%; flush passes | history depth and groups; release (`make scan-flush`) |
-| latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | release (`make latency`, netlist) |
-| memory BIST on the netlist, links active | all nine SRAMs | pass, and fail when inverted | release (`make netlist-bist`) |
-| router violations | 0 | 0 | release |
-| signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or patch above Metal5 outside the pads (171,316 segments and 189,191 vias read) | release database, 91400fb (`make check-top-layer`) |
-| pad sides and order | as the pad script places them | 73 pads on their sides, in order and at their slot offsets | release database, 91400fb (`make check-pins`) |
-| DRC with fill and density, LVS | clean | clean | release |
-| gate-level bench, equivalence, crossings, antennas | pass | pass on the final netlist | release |
-| mutants | 85% and 70% | 96.7% and 95% | release |
-| coverage | 90% lines and branches | 99.7% and 98.9% | release |
+| throughput, `bytes_per_cycle` of the workload | 1.0 | 1.0 | release 1.0 (sign-off bench) |
+| setup, `func` and `bist`, slow corner, extracted | 0 ns | +0.622 ns on the `spi_miso` bound; +1.034 ns register to register (link 4 SRAM read) | release 1.0 |
+| setup, `shift` and `capture`, slow corner | 0 ns | +7.344 and +15.857 ns | release 1.0 |
+| hold, `func` and `bist`, slow and fast | 0 ns | +0.265 and +0.069 ns | release 1.0 |
+| hold, `shift`, slow and fast | 0 ns | +0.247 and +0.017 ns; tester's output hold +0.149 ns (`irq`, fast) | release 1.0 |
+| hold, `capture`, slow and fast | 0 ns | +0.247 and +0.017 ns; tester's output hold +0.398 ns (fast) | release 1.0 |
+| slew, capacitance, fanout | the kit's limits | met at every corner | release 1.0 (sign-off `electrical`) |
+| held nets (`test_mode`, `scan_en`, BIST and group enables) | the kit's limits | 979 nets within their limits at the three corners | release 1.0 (`make report-held-nets`) |
+| core clock insertion from the pad | 3.5 ns | 2.63 ns (sign-off) | release 1.0 |
+| skew per domain, over the sinks that exchange data | 0.6 ns | core 0.505 ns, rxa 0.356, rxb 0.482, out 0.164; core and `clk_out` leaves together 0.505 ns | release 1.0 (`make report-clocks`) |
+| skew per shift group | 0.6 ns | 0.293, 0.310, 0.292 and 0.249 ns | release 1.0 (`make report-clocks`) |
+| SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.128 to 0.425 ns | release 1.0 (`make report-clocks`) |
+| port skew, clock pin slew | 0.5 ns, 150 ps | 0.19 ns, 113 ps | release 1.0 (sign-off `clocks`) |
+| hold buffers | 8% of cell area | 4.51% (1,676 cells) | release 1.0 (`make report-hold`) |
+| static drop, functional workload, per rail | 1.6% at its own power | VDD 0.414% (4.97 mV), VSS 0.283% at 93.9 mW (52.3 mW in the pads) | release 1.0 (sign-off `ir`) |
+| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.146% (1.75 mV), VSS 0.123% (1.48 mV) at 18.9 mW in the core | release 1.0 (`make report-shift-ir`) |
+| scan chains | 8, within 5% of the mean | 8 chains of 717 to 742 registers, within 1.8% of the mean; flush passes with 2 captures | release 1.0 (`make scan-flush`) |
+| latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | release 1.0 (`make latency`) |
+| memory BIST on the netlist, links active | all nine SRAMs | pass, fail when inverted, and a silent plane times out | release 1.0 (`make netlist-bist`) |
+| test procedure followed by both netlist benches | every check | 146 checks passed | release 1.0 (`make procedure-check`) |
+| router violations, DRC with fill and density, LVS | 0, clean, clean | 0, clean, clean | release 1.0 |
+| signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or patch above Metal5 outside the pads (171,716 segments) | release 1.0 (`make check-top-layer`) |
+| pad sides and order | as the pad ring table | 73 pads on their sides, in order and at their slot offsets | release 1.0 (`make check-pins`) |
+| gate-level bench, equivalence, crossings, antennas | pass | pass on the final netlist | release 1.0 |
+| mutants | 85% and 70% | 96.7% and 95% (both survivors equivalent) | release 1.0 |
+| coverage | 90% lines and branches | 99.7% and 98.9% | release 1.0 |
+| bench time | 40 s | 24.9 s | release 1.0 (sign-off `rtl_simulation_s`) |
 
 ## Repository
 
@@ -107,10 +116,9 @@ Every pad's side, slot offset, function and test function stand once, in `flow/p
 pad script places the ring from it, `make pin-list` takes the functions from it, and
 `make check-pins` holds the pin list of the database to it.
 
-The release run, `make signoff THREADS=8` in a clean clone, took 132 minutes on a machine
-of 15 cores that ran other jobs beside it: 83 minutes for `make flow` (46 of them in detailed
-routing with its antenna rounds), 1 minute for `make handoff`, 40 minutes for `signoff run`
-and 8 minutes for `make checks`. It ended with an error status, since sign-off failed.
+The release 1.0 run, `make signoff THREADS=8` in a fresh clone, took 125 minutes on a machine of 15
+cores that ran other jobs of 4 to 6 threads beside it: 74 minutes for `make flow`, 1 minute for
+`make handoff`, 43 minutes for `signoff run` and 8 minutes for `make checks`.
 
 ## RTL freeze
 
@@ -120,10 +128,21 @@ The RTL was frozen after the reset synchronizer fix found by the scan flush
 
 ## Status
 
-Every open item stands in `signoff/pending` with its figure and cause. The bench has no open item
+Release 1.0 is not signed off: the one open item of sign-off is the top-layer item of its routing
+check, a fault of the command on a padded die, and it stands in `signoff/pending` with its reason.
+Every check of the project's own passed on the release 1.0 database. The bench has no open item
 (`tb/pending` is absent).
 
 The nine bench runs take 85.8 billion instructions in sign-off's build, against 160.8 billion for
-the release bench. Three runs at commit 25abc06 measured 17 to 24 s of CPU against the 40 s budget
-in `design.json`, where the release run's bench took 40.5 s (run record *Bench time*). Both
-surviving mutants are equivalent, as the design review argues under *Surviving mutants*.
+the bench of the second pass, and 24.9 s of CPU in the release 1.0 run against the 40 s budget in
+`design.json` (run record *Bench time*). Both surviving mutants are equivalent, as the design
+review argues under *Surviving mutants*.
+
+Known weaknesses of release 1.0, each written down in its run record:
+
+- Hold in `capture` and `shift` at the fast corner is +0.017 ns on one scan path, which no step of
+  the flow repairs (`runs/release_1_0.rst`).
+- The ECO stage found nothing to do in the release 1.0 run, so its routing was tried only on copies
+  of earlier databases (`runs/closure.rst`).
+- The hand-off SPEF carries the kit's nominal RC at every corner, where sign-off scales the
+  capacitance by 0.88 and 1.12 (`runs/handoff_views.rst`).
