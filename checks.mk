@@ -356,7 +356,7 @@ ir-runs:
 # The tables and maps alone, from the runs already made
 ir-tables:
 	$(PYTHON) flow/scripts/ir_report.py report --signoff $(IR_SIGNOFF) --runs $(IR_RUNS) \
-	  --scan-log $(IR_SCAN)/scan_flush.log --run $(IR_RUN) --commit "$(IR_COMMIT)" --doc doc/ir --images doc/img
+	  --scan-log $(IR_SCAN)/scan_flush.log --run "$(IR_RUN)" --commit "$(IR_COMMIT)" --doc doc/ir --images doc/img
 
 ir-report: ir-runs
 	$(MAKE) --no-print-directory ir-tables

@@ -9,7 +9,7 @@ straps (specification, Power). This report gives the static drop of both core ra
 functional peak, fed from the bond pads of those eight pads. The shift workload has a report of
 its own, and the two share the figures at 1.25 times the worse workload.
 
-The figures come from the release run of ``make signoff`` at commit 91400fb. The functional power
+The figures come from the release 1.0 run of ``make signoff`` at commit b62df75. The functional power
 and the drop at the workload's own power are the sign-off command's, from its ``power`` and ``ir``
 checks. The what-ifs that the command does not run (1.25 times the power, and a pad left
 unbonded) come from the project's own script, ``flow/scripts/report_shift_ir.tcl``, on the same
@@ -50,9 +50,10 @@ pad pair that feeds the worst drop.
 The drop is lowest along the east and west edges and grows toward the middle of the core, where
 the selector region and the collars of the plane A buffers draw most of the current. The east and
 west pads deliver about four fifths of the current (see the pad currents below), and the north and
-south pads the rest. In the release run both worst terminals are clock buffers of the plane A
-buffers' collars, on the west edge of the selector region, and the west pair (``u_pad_vdd_west``,
-``u_pad_vss_west``) feeds both, with the east pair close behind.
+south pads the rest. In the release 1.0 run the worst VDD terminal is a supply pin of the link 7
+buffer's SRAM in the north-east, and the worst VSS terminal a clock delay cell south of the core
+centre. The east pair (``u_pad_vdd_east``, ``u_pad_vss_east``) feeds both, with the west pair
+behind it.
 
 The worst terminal of each rail sits on a short piece of Metal1 rail that reads above the rows
 around it, as a thin bright line in the maps. The solver splits the rail where cell pins overlap
@@ -80,10 +81,9 @@ the VSS analysis.
 
 .. include:: ir/functional_pads.rst
 
-In the release run the east pair carries the most current on both rails. Without the east VDD pad
-the worst VDD terminal moves to the north-east, beside buffer B3, and without the east VSS pad the
-worst VSS terminal moves to a clock buffer of a shift group gate below the core centre. Both stay
-far inside the limit.
+In the release 1.0 run the east pair carries the most current on both rails. Without the east VDD
+pad or the east VSS pad the worst terminal of that rail stays where it was and drops by 1.9 and
+1.4 mV more. Both rails stay far inside the limit.
 
 What is left out
 ================

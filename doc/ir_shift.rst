@@ -12,7 +12,7 @@ workload.
 The sign-off command analyses the functional workload alone, so every shift figure here comes from
 the project's own scripts, ``flow/scripts/report_shift_power.tcl`` for the power and
 ``flow/scripts/report_shift_ir.tcl`` for the grid. They ran on the final database and the scan
-flush activity of the release run of ``make signoff`` at commit 91400fb, at the script commit that
+flush activity of the release 1.0 run of ``make signoff`` at commit b62df75, at the script commit that
 each table names.
 
 Workload
@@ -57,9 +57,10 @@ Metal1 rail that reads above the rows around it. The solver splits the rail wher
 overlap it, and on those pieces it joins the rail to its via stack through a sliver a few
 nanometres wide, so the figure is pessimistic there. We report the solver's figure as it stands.
 
-In the release run the worst VDD terminal lies on the same rail piece as the functional one,
-beside the collars of the plane A buffers, and the west pair feeds it. The worst VSS terminal is a
-clock buffer of the selector history in the middle of the core, fed mostly by the east pair.
+In the release 1.0 run the worst VDD terminal is a clock buffer of the link 1 buffer's collar, west
+of the core centre, and the west pair feeds it, with the east pair close behind. The worst VSS
+terminal is a clock buffer of the selector in the middle of the core, fed mostly by the east
+pair.
 
 At 1.25 times the worse workload
 ================================
@@ -81,7 +82,7 @@ VDD analysis and its VSS pad left out of the VSS analysis.
 
 .. include:: ir/shift_pads.rst
 
-In the release run the east pair carries the most current on both rails, as in the functional
+In the release 1.0 run the east pair carries the most current on both rails, as in the functional
 workload, and losing one of its pads still leaves both rails far inside the limit.
 
 What is left out
