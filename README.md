@@ -119,7 +119,10 @@ pad script places the ring from it, `make pin-list` takes the functions from it,
 
 The release 1.0 run, `make signoff THREADS=8` in a fresh clone, took 125 minutes on a machine of 15
 cores that ran other jobs of 4 to 6 threads beside it: 74 minutes for `make flow`, 1 minute for
-`make handoff`, 43 minutes for `signoff run` and 8 minutes for `make checks`.
+`make handoff`, 43 minutes for `signoff run` and 8 minutes for `make checks`. The generated parts
+of the documents are not written by `make signoff` itself. For release 1.0, `make ir-report`,
+`make pinout-doc` and the procedure figures were run on the build of that run afterwards, and
+their output is committed with the run's name and commit.
 
 ## RTL freeze
 
