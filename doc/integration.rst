@@ -187,7 +187,7 @@ Output load
 Every output (``tx_clk``, ``tx_link0`` to ``tx_link3``, ``spi_miso`` and ``irq``) is timed into
 10 pF, which covers the framer's input and the board trace. The output pads
 (``sg13g2_IOPadOut30mA``) drive it with transitions of about 2.5 ns at the slow corner and 1.2 ns
-at the fast corner (hand-off timing models of the release database). The kit's Liberty for that
+at the fast corner (hand-off timing models of the second pass's release database, commit 91400fb). The kit's Liberty for that
 pad gives a maximum capacitance below 10 pF (2.6 pF slow, 4.5 pF typical, 9.7 pF fast), while its
 delay tables reach 30 pF. Sign-off therefore times the outputs with the tables and lists the pad
 pins as an exception with that reason. A heavier load is not covered. ``tx_clk`` and its data must
@@ -289,7 +289,7 @@ one-cycle bound, and the clock-to-output of ``spi_miso`` and ``irq``. Note the f
   declared asynchronous, as they are.
 * The models carry no on-chip variation. With the 5% derate of the functional constraints,
   ``irq`` reaches its pin 12.71 ns after the ``clk_core`` edge at the slow corner, and the model
-  gives 12.10 ns (release database, hand-off SPEF).
+  gives 12.10 ns (second pass's release database at commit 91400fb, hand-off SPEF).
 * The test modes and memory BIST have no model. They are timed on the netlist with the mode's SDC.
 
 Parasitics. The SPEF files are extracted by OpenRCX with the kit's rules, one session per corner.
@@ -297,7 +297,7 @@ The rules describe one process corner, so the three files carry the same nominal
 capacitance and differ only in their date line. Sign-off extracts its own SPEF with the same rules
 and, in the release run of the second pass, timed the slow corner with 12% more capacitance and
 the fast corner with 12% less. The hand-off cannot ship those files, because ``make signoff``
-builds the hand-off before it runs the sign-off command. On the release database the hand-off SPEF
+builds the hand-off before it runs the sign-off command. On that database the hand-off SPEF
 equals sign-off's typical one apart from the date line, and its slow and fast ones apart from the
 capacitance unit. The timing models rest on the nominal parasitics as well, so their delays are a
 little shorter than sign-off's at the slow corner and a little longer at the fast corner.
@@ -307,7 +307,7 @@ again with every clock propagated. Generated clocks, case analysis and every pin
 resolved to the names of the final netlist, so the files need neither the flow nor each other.
 
 Netlist and abstract. The netlist leaves out the physical-only cells (fill, decap, IO filler,
-corner and bond-pad cells) and holds the 25,373 cells of the release database that the kit's
+corner and bond-pad cells) and holds the 25,373 cells of the second pass's release database that the kit's
 Verilog models and Liberty files describe. The LEF abstract gives the die outline, the 73 bond
 pads on TopMetal2 as pins (61 signal pins and the four supply nets) and one obstruction over the
 die inside the seal ring on every metal layer up to TopMetal2.

@@ -109,13 +109,13 @@ How the figures were made
      - input
    * - power by group, pins annotated
      - sign-off ``power`` check
-     - release run, bench ``test=workload`` on the final netlist
+     - release 1.0 run, bench ``test=workload`` on the final netlist
    * - worst drop at the workload's own power, drop maps
      - sign-off ``ir`` check (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``)
-     - release run, final database
+     - release 1.0 run, final database
    * - 1.25 times, pad currents, a pad left out
      - ``report_shift_ir.tcl`` (``make ir-runs``)
-     - release final database, the ``power`` check's instance table
+     - release 1.0 final database, the ``power`` check's instance table
    * - tables and maps in this document
      - ``flow/scripts/ir_report.py`` (``make ir-report``)
      - the two above

@@ -117,10 +117,10 @@ How the figures were made
      - release final database, the dump above
    * - worst drop, drop maps, 1.25 times, pad currents, a pad left out
      - ``report_shift_ir.tcl`` (the same targets)
-     - release final database, the instance power above
+     - release 1.0 final database, the instance power above
    * - functional figures in the shared table
      - sign-off ``power`` and ``ir`` checks
-     - release run
+     - release 1.0 run
    * - tables and maps in this document
      - ``flow/scripts/ir_report.py`` (``make ir-report``)
      - the runs above
