@@ -68,6 +68,9 @@ TEST_HOLD_STEPS = fast:capture fast:shift slow:capture slow:shift
 # 0.05 ns of sign-off
 TEST_HOLD_MARGIN = 0.5
 TEST_HOLD_OUTPUT_MARGIN = 0.15
+# Register pins keep 0.1 ns on the estimate in the test modes: the worst scan path of the release
+# run before this margin came out at 0.017 ns at sign-off's fast corner
+TEST_HOLD_INTERNAL_MARGIN = 0.1
 
 cts:
 	$(ORFS) cts
@@ -76,7 +79,8 @@ cts:
 $(TEST_HOLD): $(RESULTS)/4_1_cts.odb flow/scripts/test_mode_hold.tcl flow/sdc/shift.sdc flow/sdc/capture.sdc
 	for step in $(TEST_HOLD_STEPS); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/test_mode_hold.tcl CORNERS=$${step%%:*} TEST_MODE=$${step##*:} \
-	    TEST_HOLD_MARGIN=$(TEST_HOLD_MARGIN) TEST_HOLD_OUTPUT_MARGIN=$(TEST_HOLD_OUTPUT_MARGIN) RUN_LOG_NAME_STEM=4_2_test_hold_$${step%%:*}_$${step##*:} > /dev/null || exit 1; \
+	    TEST_HOLD_MARGIN=$(TEST_HOLD_MARGIN) TEST_HOLD_OUTPUT_MARGIN=$(TEST_HOLD_OUTPUT_MARGIN) \
+	    TEST_HOLD_INTERNAL_MARGIN=$(TEST_HOLD_INTERNAL_MARGIN) RUN_LOG_NAME_STEM=4_2_test_hold_$${step%%:*}_$${step##*:} > /dev/null || exit 1; \
 	done
 	touch $@
 
@@ -84,11 +88,13 @@ route: cts
 	$(ORFS) route
 	$(MAKE) --no-print-directory $(ECO_HOLD)
 
-# Output hold in the test modes once more on the routed database, with extracted parasitics, one
-# session for each mode at the fast corner. Ports short of the margin get delay cells in front of
-# their pads by an ECO with incremental routing, and the scans run again for the record.
+# Hold in the test modes once more on the routed database, with extracted parasitics, one session
+# for each mode at the fast corner. Ports and register pins short of their margins get delay cells
+# in front of them by an ECO with incremental routing, and the scans run again for the record.
 ECO_HOLD = $(BUILD)/objects/eco_hold.done
 ECO_HOLD_MARGIN = 0.1
+# Register pins in the test modes, on the same extraction, which matched sign-off's slack
+ECO_INTERNAL_MARGIN = 0.05
 ECO_MODES = shift capture
 ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 eco_pins = $(BUILD)/objects/eco_hold_$(1)_$(2).pins
@@ -97,20 +103,20 @@ $(ECO_HOLD): $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold_scan.tcl flow/scr
   flow/sdc/shift.sdc flow/sdc/capture.sdc
 	for mode in $(ECO_MODES); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=fast TEST_MODE=$$mode ECO_INPUT=5_3_fillcell.odb \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_PINS=$(call eco_pins,before,$$mode) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INTERNAL_MARGIN=$(ECO_INTERNAL_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_PINS=$(call eco_pins,before,$$mode) \
 	    RUN_LOG_NAME_STEM=5_4_eco_scan_$$mode > /dev/null || exit 1; \
 	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_apply.tcl CORNERS=fast ECO_RCX_RULES=$(ECO_RCX_RULES) \
 	  ECO_PINS="$(foreach mode,$(ECO_MODES),$(call eco_pins,before,$(mode)))" RUN_LOG_NAME_STEM=5_5_eco_apply > /dev/null
 	for mode in $(ECO_MODES); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=fast TEST_MODE=$$mode ECO_INPUT=5_route.odb \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_PINS=$(call eco_pins,after,$$mode) \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INTERNAL_MARGIN=$(ECO_INTERNAL_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_PINS=$(call eco_pins,after,$$mode) \
 	    RUN_LOG_NAME_STEM=5_6_eco_check_$$mode > /dev/null || exit 1; \
 	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=slow TEST_MODE=func ECO_INPUT=5_route.odb \
 	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=1.12 ECO_PINS=$(call eco_pins,after,func) \
 	  RUN_LOG_NAME_STEM=5_6_eco_check_func > /dev/null
-	grep -h "FLW-099[1-6]" $(BUILD)/logs/5_4_eco_scan_*.log $(BUILD)/logs/5_5_eco_apply.log $(BUILD)/logs/5_6_eco_check_*.log
+	grep -h "FLW-099[1-6]\|FLW-098[4-8]" $(BUILD)/logs/5_4_eco_scan_*.log $(BUILD)/logs/5_5_eco_apply.log $(BUILD)/logs/5_6_eco_check_*.log
 	touch $@
 
 # The kit's seal ring goes in with the GDS merge. Activ and GatPoly fill in tiles go outside every
@@ -241,8 +247,9 @@ handoff-check:
 	$(PYTHON) flow/scripts/handoff_manifest.py $(HANDOFF_DIR) --database $(RESULTS)/6_final.odb \
 	  --commit "$$(git describe --always --dirty 2>/dev/null)"
 
-# The whole rebuild: synthesis to GDS and the hand-off views, then sign-off and the project's own
-# checks on the final database. Both halves run to the end, and the target fails if either failed.
+# The whole rebuild: synthesis to GDS and the hand-off views, then sign-off, the project's own
+# checks on the final database and the documents' generated parts. Each part runs to the end, and
+# the target fails if any failed.
 .PHONY: signoff signoff-run
 
 # The whole run records its main figures in runs/signoff.csv, which is committed with the run
@@ -255,4 +262,18 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks NETLIST=$(RESULTS)/6_final.odb ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory -k docs || status=1; \
 	exit $$status
+
+# The generated parts of the documents, from this build: the chain table and BIST run times of the
+# test procedure, the pinout, and the tables and drop maps of both IR drop reports. Each names the
+# run and the commit, and the regenerated files are committed with the run's record.
+RUN_NAME ?= make signoff run
+RUN_COMMIT = $(shell git describe --always --dirty 2>/dev/null)
+.PHONY: docs
+
+docs:
+	$(MAKE) --no-print-directory procedure-figures NETLIST=$(RESULTS)/6_final.odb \
+	  FIGURES_RUN="$(RUN_NAME) (commit $(RUN_COMMIT))"
+	$(MAKE) --no-print-directory pinout-doc PINOUT_RUN="$(RUN_NAME) (commit $(RUN_COMMIT))"
+	$(MAKE) --no-print-directory ir-report IR_RUN="$(RUN_NAME)" IR_COMMIT="$(RUN_COMMIT)"

@@ -333,6 +333,13 @@ ir_run = mkdir -p $(IR_RUNS)/$(1) && git describe --always --dirty > $(IR_RUNS)/
 SHIFT_TABLE      = $(IR_RUNS)/shift_power/instances.tsv
 FUNCTIONAL_TABLE = $(IR_SIGNOFF)/power/instances.tsv
 
+# The what-if runs go side by side in two rounds: the runs at the workloads' own power and at 1.25
+# times it, then the runs that need the worst side and terminals of the first.
+IR_JOBS ?= 4
+IR_FIRST  = ir-run-shift ir-run-shift_125 ir-run-functional ir-run-functional_125
+IR_SECOND = ir-run-shift_pad ir-run-shift_feed ir-run-functional_pad ir-run-functional_feed
+.PHONY: $(IR_FIRST) $(IR_SECOND)
+
 ir-runs:
 	@for file in $(IR_INPUTS); do test -f $$file || { echo "IR REPORT FAIL: $$file is missing"; exit 1; }; done
 	rm -rf $(IR_RUNS)
@@ -340,17 +347,28 @@ ir-runs:
 	git describe --always --dirty > $(IR_RUNS)/shift_power/commit
 	$(call shift_power,$(IR_ODB),$(IR_SCAN)/shift.vcd,$(SHIFT_TABLE)) > $(IR_RUNS)/shift_power/power.log 2>&1 \
 	  || { tail -3 $(IR_RUNS)/shift_power/power.log; echo "IR REPORT FAIL: the shift power stopped"; exit 1; }
+	$(MAKE) --no-print-directory -j $(IR_JOBS) $(IR_FIRST)
+	$(MAKE) --no-print-directory -j $(IR_JOBS) $(IR_SECOND)
+
+ir-run-shift:
 	$(call ir_run,shift,POWER_TABLE=$(SHIFT_TABLE))
-	$(call ir_run,shift_125,POWER_TABLE=$(SHIFT_TABLE) POWER_SCALE=1.25)
 	$(PYTHON) flow/scripts/ir_report.py side $(IR_RUNS)/shift > $(IR_RUNS)/shift/worst_side
-	$(call ir_run,shift_pad,POWER_TABLE=$(SHIFT_TABLE) OMIT_PADS="$$(cat $(IR_RUNS)/shift/worst_side)")
 	$(PYTHON) flow/scripts/ir_report.py probe $(IR_RUNS)/shift > $(IR_RUNS)/shift/worst_terminals
+ir-run-shift_125:
+	$(call ir_run,shift_125,POWER_TABLE=$(SHIFT_TABLE) POWER_SCALE=1.25)
+ir-run-shift_pad:
+	$(call ir_run,shift_pad,POWER_TABLE=$(SHIFT_TABLE) OMIT_PADS="$$(cat $(IR_RUNS)/shift/worst_side)")
+ir-run-shift_feed:
 	$(call ir_run,shift_feed,POWER_TABLE=$(SHIFT_TABLE) FEED_PROBE="$$(cat $(IR_RUNS)/shift/worst_terminals)")
+ir-run-functional:
 	$(call ir_run,functional,POWER_TABLE=$(FUNCTIONAL_TABLE))
-	$(call ir_run,functional_125,POWER_TABLE=$(FUNCTIONAL_TABLE) POWER_SCALE=1.25)
 	$(PYTHON) flow/scripts/ir_report.py side $(IR_RUNS)/functional > $(IR_RUNS)/functional/worst_side
-	$(call ir_run,functional_pad,POWER_TABLE=$(FUNCTIONAL_TABLE) OMIT_PADS="$$(cat $(IR_RUNS)/functional/worst_side)")
 	$(PYTHON) flow/scripts/ir_report.py probe $(IR_SIGNOFF) > $(IR_RUNS)/functional/worst_terminals
+ir-run-functional_125:
+	$(call ir_run,functional_125,POWER_TABLE=$(FUNCTIONAL_TABLE) POWER_SCALE=1.25)
+ir-run-functional_pad:
+	$(call ir_run,functional_pad,POWER_TABLE=$(FUNCTIONAL_TABLE) OMIT_PADS="$$(cat $(IR_RUNS)/functional/worst_side)")
+ir-run-functional_feed:
 	$(call ir_run,functional_feed,POWER_TABLE=$(FUNCTIONAL_TABLE) FEED_PROBE="$$(cat $(IR_RUNS)/functional/worst_terminals)")
 
 # The tables and maps alone, from the runs already made

@@ -287,20 +287,20 @@ one-cycle bound, and the clock-to-output of ``spi_miso`` and ``irq``. Note the f
   clock. These arcs come from the bounded path to the scan input of the first register of each
   chain, which is ignored while ``scan_en`` is low, and they drop out when the three clocks are
   declared asynchronous, as they are.
+* The models are written without the board's driving cells, which the model writer would
+  otherwise count into every arc from an input, the clock input's too. The integrator's own drive
+  applies on top.
 * The models carry no on-chip variation. With the 5% derate of the functional constraints,
   ``irq`` reaches its pin 12.71 ns after the ``clk_core`` edge at the slow corner, and the model
   gives 12.10 ns (second pass's release database at commit 91400fb, hand-off SPEF).
 * The test modes and memory BIST have no model. They are timed on the netlist with the mode's SDC.
 
 Parasitics. The SPEF files are extracted by OpenRCX with the kit's rules, one session per corner.
-The rules describe one process corner, so the three files carry the same nominal resistance and
-capacitance and differ only in their date line. Sign-off extracts its own SPEF with the same rules
-and, in the release run of the second pass, timed the slow corner with 12% more capacitance and
-the fast corner with 12% less. The hand-off cannot ship those files, because ``make signoff``
-builds the hand-off before it runs the sign-off command. On that database the hand-off SPEF
-equals sign-off's typical one apart from the date line, and its slow and fast ones apart from the
-capacitance unit. The timing models rest on the nominal parasitics as well, so their delays are a
-little shorter than sign-off's at the slow corner and a little longer at the fast corner.
+The rules describe one process corner. Sign-off extracts its own SPEF with the same rules and
+times the slow corner with 12% more wire capacitance and the fast corner with 12% less, so the
+slow and fast files carry that scale in their capacitance unit (``*C_UNIT 1.12 PF`` and
+``*C_UNIT 0.88 PF``) and the typical file the nominal unit. The resistance is the same in all
+three. The timing models rest on the same scaled parasitics.
 
 Constraints. Each SDC is the mode's constraint file read onto the final database and written out
 again with every clock propagated. Generated clocks, case analysis and every pin in them are

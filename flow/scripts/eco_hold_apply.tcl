@@ -11,16 +11,22 @@ source $::env(FLOW_SCRIPTS)/route_layers.tcl
 set block [ord::get_db_block]
 set hold_cell sg13g2_dlygate4sd3_1
 
-# Cells per port: the most that any mode asked for
+# Cells per output port and per register pin: the most that any mode asked for
 set wanted [dict create]
+set wanted_pins [dict create]
 foreach list $::env(ECO_PINS) {
   set file [open $list]
   foreach line [split [read $file] "\n"] {
-    if {[llength $line] == 3} {
-      lassign $line port cells
-      if {![dict exists $wanted $port] || [dict get $wanted $port] < $cells} {
-        dict set wanted $port $cells
-      }
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 4 || [lindex $line 0] ni {output pin}} {
+      utl::error FLW 985 "Unparsed line in $list: $line"
+    }
+    lassign $line kind name cells
+    set table [expr {$kind eq "output" ? "wanted" : "wanted_pins"}]
+    if {![dict exists [set $table] $name] || [dict get [set $table] $name] < $cells} {
+      dict set $table $name $cells
     }
   }
   close $file
@@ -37,8 +43,8 @@ if {$link_cells} {
   dict set wanted tx_clk $link_cells
 }
 
-if {[dict size $wanted] == 0} {
-  utl::info FLW 992 "No output short of hold: the routed database stands."
+if {[dict size $wanted] == 0 && [dict size $wanted_pins] == 0} {
+  utl::info FLW 992 "No output or register pin short of hold: the routed database stands."
   write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
@@ -140,6 +146,37 @@ dict for {port cells} $wanted {
   utl::info FLW 994 "$port: $cells delay cells in front of its pad."
 }
 
+# In front of a register pin the cells go at the head of the chain that already stands there, since
+# insert_buffer is not given a load pin twice, and beside the register
+proc chain_head {iterm} {
+  while {1} {
+    set driver [driver $iterm]
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ni {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}} {
+      return $iterm
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+set pin_cells 0
+dict for {name cells} $wanted_pins {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 986 "Register pin $name is not in the database."
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set location [[$iterm getInst] getLocation]
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    set head [chain_head $iterm]
+    insert_buffer -load_pins [sta::find_pin [$head getName /]] -buffer_cell sg13g2_dlygate4sd1_1 \
+      -buffer_name eco_hold -net_name eco_hold_net \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    incr inserted
+    incr pin_cells
+  }
+  lappend touched [$iterm getNet]
+}
+utl::info FLW 984 "$pin_cells delay cells in front of [dict size $wanted_pins] register pins."
+
 # Every net on a changed chain is routed again. global_connect skips a dont_touch cell, so the
 # supplies go on first.
 global_connect
@@ -223,7 +260,7 @@ utl::info FLW 989 "$restored of [dict size $kept] routed nets keep their wires a
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-utl::info FLW 995 "$inserted delay cells on [dict size $wanted] outputs."
+utl::info FLW 995 "$inserted delay cells on [dict size $wanted] outputs and [dict size $wanted_pins] register pins."
 write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Every driver must be extracted whole, as sign-off's parasitics check wants it. The extractor

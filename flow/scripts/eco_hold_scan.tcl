@@ -1,5 +1,6 @@
-# Output hold in one test mode at one corner on the routed database, with extracted parasitics.
-# Writes each output port that is short of the margin, with the delay cells that it needs.
+# Hold in one test mode at one corner on the routed database, with extracted parasitics. Writes
+# each output port and each register pin that is short of its margin, with the delay cells that it
+# needs.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -33,9 +34,12 @@ if {$::env(TEST_MODE) eq "func"} {
   exit
 }
 
-# A delay cell adds about 0.24 ns at the fast corner; 0.22 keeps the count on the safe side
+# A delay cell adds about 0.24 ns at the fast corner in front of a pad; 0.22 keeps the count on the
+# safe side. In front of a register the smallest delay cell adds about 0.09 ns; 0.08 is counted.
 set margin $::env(ECO_HOLD_MARGIN)
+set internal_margin $::env(ECO_INTERNAL_MARGIN)
 set cell_delay 0.22
+set internal_delay 0.08
 set report [open $::env(ECO_PINS) w]
 set short 0
 foreach path [find_timing_paths -path_delay min -to [all_outputs] -slack_max $margin \
@@ -43,12 +47,38 @@ foreach path [find_timing_paths -path_delay min -to [all_outputs] -slack_max $ma
   set port [get_full_name [get_property $path endpoint]]
   set slack [get_property $path slack]
   set cells [expr {int(ceil(($margin - $slack) / $cell_delay))}]
-  puts $report "$port $cells [format %.3f $slack]"
+  puts $report "output $port $cells [format %.3f $slack]"
   utl::info FLW 990 [format "%s: hold slack %.3f ns in %s, %d delay cells" $port $slack $::env(TEST_MODE) $cells]
   incr short
 }
-close $report
-
-set worst [lindex [find_timing_paths -path_delay min -to [all_outputs]] 0]
+set worst [get_property [lindex [find_timing_paths -path_delay min -to [all_outputs] -sort_by_slack] 0] slack]
 utl::info FLW 991 [format "%s at %s: %d outputs short of %.2f ns, worst output hold slack %.3f ns" \
-  $::env(TEST_MODE) $::env(CORNERS) $short $margin [get_property $worst slack]]
+  $::env(TEST_MODE) $::env(CORNERS) $short $margin $worst]
+
+# Register pins between two registers, in front of which the test-mode step at the tree put cells on
+# the estimate. Pins on a macro are reported and left alone.
+set registers 0
+foreach path [find_timing_paths -path_delay min -slack_max $internal_margin -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {[sta::Pin_is_top_level_port $start] || [sta::Pin_is_top_level_port $end]} {
+    continue
+  }
+  set slack [get_property $path slack]
+  if {[[[[sta::sta_to_db_pin $end] getInst] getMaster] isBlock]} {
+    utl::warn FLW 988 [format "%s: hold slack %.3f ns at a macro pin in %s, left alone" [get_full_name $end] \
+      $slack $::env(TEST_MODE)]
+    continue
+  }
+  set cells [expr {int(ceil(($internal_margin - $slack) / $internal_delay))}]
+  # The database's name, with its escaped brackets, finds the pin again in the ECO session
+  puts $report "pin [[sta::sta_to_db_pin $end] getName /] $cells [format %.3f $slack]"
+  utl::info FLW 987 [format "%s: hold slack %.3f ns in %s, %d delay cells" [get_full_name $end] $slack \
+    $::env(TEST_MODE) $cells]
+  incr registers
+}
+close $report
+set worst [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+utl::info FLW 986 [format "%s at %s: %d register pins short of %.2f ns, worst hold slack %.3f ns" \
+  $::env(TEST_MODE) $::env(CORNERS) $registers $internal_margin $worst]

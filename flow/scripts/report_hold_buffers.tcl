@@ -6,7 +6,8 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 
 # repair_timing names every cell it adds for hold hold<N>, and our scripts name theirs
-# sram_hold<N> (SRAM inputs), input_hold<N> and output_hold<N> (pins in the test modes) and
+# sram_hold<N> (SRAM inputs), input_hold<N> and output_hold<N> (pins in the test modes),
+# scan_hold<N> (register pins in the test modes), eco_hold<N> (the ECO on the routed database) and
 # tx_clk_delay<N> (the forwarded clock's match to the output chains). All of them count. Delay
 # cells under any other name are counted apart.
 set cell_area 0.0
@@ -26,7 +27,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
 
-  if {[regexp {^(hold|sram_hold|input_hold|output_hold|tx_clk_delay)[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold|sram_hold|input_hold|output_hold|scan_hold|eco_hold|tx_clk_delay)[0-9]+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     dict incr hold_masters [$master getName]

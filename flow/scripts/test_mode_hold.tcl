@@ -89,6 +89,81 @@ set left [short_pins 0.0 0.0]
 utl::info FLW 981 "$::env(TEST_MODE) at $::env(CORNERS): $inserted delay cells in $round rounds,\
   [llength $left] pins still short of hold."
 
+# Hold between registers in the test mode. Functional mode repairs hold only where both ends share
+# a clock, so a path that crosses from one functional clock domain to another (a scan path from
+# the selector into a link buffer, a write pointer into its synchronizer) is repaired by no step,
+# while in shift and capture both ends run on the test clock through different branches of the
+# tree. The release candidate before this step left 0.017 ns at the fast corner on such a scan
+# path, with 71 register pins under 0.1 ns, each of them a scan input or the first stage of a
+# synchronizer. Each such pin short of the margin gets a delay cell in front of it, one a round.
+# Any other data pin is on a path of one functional clock, which the functional hold repair keeps
+# with its own margin, and a cell there would cost functional setup; a pin on a macro is left to
+# the functional repair and only reported. The ECO stage on the routed database takes every
+# register pin that is still short.
+proc short_registers {margin} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {[sta::Pin_is_top_level_port $end] || [sta::Pin_is_top_level_port $start]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $end]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      utl::warn FLW 984 [format "%s: hold slack %.3f ns at a macro pin in %s, left to the functional repair." \
+        [get_full_name $end] [get_property $path slack] $::env(TEST_MODE)]
+      continue
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    if {$pin_name eq "SCD" || ($pin_name eq "D" && [string match {*sync*stage1*} [[$iterm getInst] getName]])} {
+      lappend found [list $end [get_property $path slack]]
+    }
+  }
+  return $found
+}
+
+# A register pin that is still short after a round gets its next cell at the head of its chain,
+# since insert_buffer stops with a crash when it is given the same load pin twice. The cell follows
+# the shortfall: about 0.09 ns at the fast corner for the smallest delay cell, 0.24 for the largest.
+proc chain_head {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match scan_hold* [$driver getName]]} {
+      return [sta::find_pin [$iterm getName /]]
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
+set internal_margin $::env(TEST_HOLD_INTERNAL_MARGIN)
+set internal 0
+for {set internal_round 0} {$internal_round < 4} {incr internal_round} {
+  set short [short_registers $internal_margin]
+  if {![llength $short]} {
+    break
+  }
+  foreach item $short {
+    lassign $item pin slack
+    set cell [expr {$internal_margin - $slack < 0.08 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
+    insert_buffer -load_pins [chain_head $pin] -buffer_cell $cell -buffer_name scan_hold -net_name scan_hold_net
+    incr internal
+  }
+  estimate_parasitics -placement
+}
+# A path end lives only until the next search, so the slack is read first
+set worst [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+set left [llength [short_registers $internal_margin]]
+utl::info FLW 983 [format "%s at %s: %d delay cells at register pins in %d rounds, %d pins still short of\
+  %.2f ns, worst hold slack %.3f ns." $::env(TEST_MODE) $::env(CORNERS) $internal $internal_round \
+  $left $internal_margin $worst]
+
 # Length of the chain of delay cells right in front of a pad
 proc chain_length {pin} {
   set length 0
@@ -127,7 +202,7 @@ utl::info FLW 982 "tx_clk: $added delay cells, [chain_length $clock_pin] in fron
 global_connect
 foreach inst [$block getInsts] {
   if {[string match {output_hold*} [$inst getName]] || [string match {input_hold*} [$inst getName]] ||
-      [string match {tx_clk_delay*} [$inst getName]]} {
+      [string match {scan_hold*} [$inst getName]] || [string match {tx_clk_delay*} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
