@@ -22,6 +22,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 RESULTS = $(BUILD)/results
 DESIGN  = conduit_dps
 
+# The commit of the checkout, taken once when make starts, before a run writes its own record into
+# the work tree, and handed to every sub-make
+ifndef RUN_COMMIT
+RUN_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
+endif
+export RUN_COMMIT
+
 .PHONY: synth floorplan place global-place ci-place check-floorplan place-report clean-flow
 
 synth:
@@ -245,7 +252,7 @@ handoff-check:
 	  echo "$$mode $$(grep '^clocks:' $(HANDOFF_LOGS)/check_$$mode.log)"; \
 	done
 	$(PYTHON) flow/scripts/handoff_manifest.py $(HANDOFF_DIR) --database $(RESULTS)/6_final.odb \
-	  --commit "$$(git describe --always --dirty 2>/dev/null)"
+	  --commit "$(RUN_COMMIT)"
 
 # The whole rebuild: synthesis to GDS and the hand-off views, then sign-off, the project's own
 # checks on the final database and the documents' generated parts. Each part runs to the end, and
@@ -268,12 +275,12 @@ signoff:
 # The generated parts of the documents, from this build: the chain table and BIST run times of the
 # test procedure, the pinout, and the tables and drop maps of both IR drop reports. Each names the
 # run and the commit, and the regenerated files are committed with the run's record.
-RUN_NAME ?= make signoff run
-RUN_COMMIT = $(shell git describe --always --dirty 2>/dev/null)
+# RUN_NAME names the run without the word run, as in RUN_NAME="release 1.0".
+RUN_NAME ?= make signoff
 .PHONY: docs
 
 docs:
 	$(MAKE) --no-print-directory procedure-figures NETLIST=$(RESULTS)/6_final.odb \
-	  FIGURES_RUN="$(RUN_NAME) (commit $(RUN_COMMIT))"
-	$(MAKE) --no-print-directory pinout-doc PINOUT_RUN="$(RUN_NAME) (commit $(RUN_COMMIT))"
+	  FIGURES_RUN="$(RUN_NAME) run (commit $(RUN_COMMIT))"
+	$(MAKE) --no-print-directory pinout-doc PINOUT_RUN="the $(RUN_NAME) run (commit $(RUN_COMMIT))"
 	$(MAKE) --no-print-directory ir-report IR_RUN="$(RUN_NAME)" IR_COMMIT="$(RUN_COMMIT)"

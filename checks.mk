@@ -326,7 +326,7 @@ IR_RUNS     = $(CHECKS_BUILD)/ir_report
 IR_INPUTS   = $(IR_ODB) $(IR_SCAN)/shift.vcd $(IR_SCAN)/scan_flush.log $(IR_SIGNOFF)/report.json \
   $(IR_SIGNOFF)/power/instances.tsv $(IR_SIGNOFF)/ir/VDD.voltage.csv $(IR_SIGNOFF)/ir/VSS.voltage.csv
 
-ir_run = mkdir -p $(IR_RUNS)/$(1) && git describe --always --dirty > $(IR_RUNS)/$(1)/commit && \
+ir_run = mkdir -p $(IR_RUNS)/$(1) && echo $(RUN_COMMIT) > $(IR_RUNS)/$(1)/commit && \
   $(REPORT_ENV) ODB=$(IR_ODB) REPORT_DIR=$(IR_RUNS)/$(1) RUN_NAME=$(1) REPORT_ONLY=1 $(2) \
   $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/report_shift_ir.tcl > $(IR_RUNS)/$(1)/ir.log 2>&1 \
   || { tail -3 $(IR_RUNS)/$(1)/ir.log; echo "IR REPORT FAIL: run $(1) stopped"; exit 1; }
@@ -344,7 +344,7 @@ ir-runs:
 	@for file in $(IR_INPUTS); do test -f $$file || { echo "IR REPORT FAIL: $$file is missing"; exit 1; }; done
 	rm -rf $(IR_RUNS)
 	mkdir -p $(IR_RUNS)/shift_power
-	git describe --always --dirty > $(IR_RUNS)/shift_power/commit
+	echo $(RUN_COMMIT) > $(IR_RUNS)/shift_power/commit
 	$(call shift_power,$(IR_ODB),$(IR_SCAN)/shift.vcd,$(SHIFT_TABLE)) > $(IR_RUNS)/shift_power/power.log 2>&1 \
 	  || { tail -3 $(IR_RUNS)/shift_power/power.log; echo "IR REPORT FAIL: the shift power stopped"; exit 1; }
 	$(MAKE) --no-print-directory -j $(IR_JOBS) $(IR_FIRST)

@@ -178,7 +178,7 @@ or in the package counts against them. The other pins are asynchronous to every 
 The inputs are timed with the edge of a strong driver (an ``sg13g2_buf_4`` cell in the
 constraints), so a slow board edge takes time out of the input window. Inside the chip each
 asynchronous input is bounded to one core cycle from its pad to its synchronizer, and
-``spi_miso`` and ``irq`` to 13 ns from their register to the pad, which the SPI timing of the
+``spi_miso`` and ``irq`` to two core cycles (14.28 ns) from their register to the pad, which the SPI timing of the
 interface allows for.
 
 Output load
@@ -315,7 +315,7 @@ die inside the seal ring on every metal layer up to TopMetal2.
 Open items
 ==========
 
-Release 1.0 (commit b62df75) is not signed off. Its release run ended ``SIGNOFF OPEN`` with one
+Release 1.0 (commit 7256b0d) is not signed off. Its release run ended ``SIGNOFF OPEN`` with one
 item open, which ``signoff/pending`` lists as a fault of the sign-off command, and the project's
 own checks all passed on that database.
 
@@ -329,6 +329,3 @@ own checks all passed on that database.
      - the 61 signal ports are the bond pads, which the kit draws on TopMetal2; no signal or clock
        wire lies above Metal5 outside the pads (``make check-top-layer``)
      - none
-   * - hold at the fast corner in ``capture`` and ``shift`` on one scan path
-     - +0.017 ns, met with the least margin of any path
-     - none while the margin holds

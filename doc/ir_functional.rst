@@ -9,7 +9,7 @@ straps (specification, Power). This report gives the static drop of both core ra
 functional peak, fed from the bond pads of those eight pads. The shift workload has a report of
 its own, and the two share the figures at 1.25 times the worse workload.
 
-The figures come from the release 1.0 run of ``make signoff`` at commit b62df75. The functional power
+The figures come from the release 1.0 run of ``make signoff`` at commit 7256b0d. The functional power
 and the drop at the workload's own power are the sign-off command's, from its ``power`` and ``ir``
 checks. The what-ifs that the command does not run (1.25 times the power, and a pad left
 unbonded) come from the project's own script, ``flow/scripts/report_shift_ir.tcl``, on the same
@@ -50,8 +50,8 @@ pad pair that feeds the worst drop.
 The drop is lowest along the east and west edges and grows toward the middle of the core, where
 the selector region and the collars of the plane A buffers draw most of the current. The east and
 west pads deliver about four fifths of the current (see the pad currents below), and the north and
-south pads the rest. In the release 1.0 run the worst VDD terminal is a supply pin of the link 7
-buffer's SRAM in the north-east, and the worst VSS terminal a clock delay cell south of the core
+south pads the rest. In the release 1.0 run the worst VDD terminal is a clock buffer of the link 1
+buffer's collar in the north-east, and the worst VSS terminal a clock delay cell south of the core
 centre. The east pair (``u_pad_vdd_east``, ``u_pad_vss_east``) feeds both, with the west pair
 behind it.
 
@@ -83,7 +83,7 @@ the VSS analysis.
 
 In the release 1.0 run the east pair carries the most current on both rails. Without the east VDD
 pad or the east VSS pad the worst terminal of that rail stays where it was and drops by 1.9 and
-1.4 mV more. Both rails stay far inside the limit.
+1.5 mV more. Both rails stay far inside the limit.
 
 What is left out
 ================
@@ -120,8 +120,8 @@ How the figures were made
      - ``flow/scripts/ir_report.py`` (``make ir-report``)
      - the two above
 
-The tables and maps are generated, and ``make ir-report IR_BUILD=FOLDER IR_RUN=NAME
-IR_COMMIT=HASH`` writes them again from another build folder once its ``make signoff`` has
-finished. On the command's own power table our script finds the same worst terminals and drops as
+The tables and maps are generated. ``make signoff`` writes them at the end of the rebuild
+(``make docs``, which runs ``make ir-report`` on the build), and ``make ir-report IR_BUILD=FOLDER
+IR_RUN=NAME IR_COMMIT=HASH`` writes them again from another build folder. On the command's own power table our script finds the same worst terminals and drops as
 the command (the drop table against the first column of the table of a pad left out), so the
 what-ifs rest on the same grid and power.

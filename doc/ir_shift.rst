@@ -12,8 +12,10 @@ workload.
 The sign-off command analyses the functional workload alone, so every shift figure here comes from
 the project's own scripts, ``flow/scripts/report_shift_power.tcl`` for the power and
 ``flow/scripts/report_shift_ir.tcl`` for the grid. They ran on the final database and the scan
-flush activity of the release 1.0 run of ``make signoff`` at commit b62df75, at the script commit that
-each table names.
+flush activity of the release 1.0 run of ``make signoff`` at commit 7256b0d, at the script commit that
+each table names. The script commit reads 7256b0d-dirty because the run had already written its own
+record (the sign-off figures and the regenerated documents) into the work tree when the what-if
+runs began; no script differed from the commit.
 
 Workload
 ========
@@ -57,10 +59,9 @@ Metal1 rail that reads above the rows around it. The solver splits the rail wher
 overlap it, and on those pieces it joins the rail to its via stack through a sliver a few
 nanometres wide, so the figure is pessimistic there. We report the solver's figure as it stands.
 
-In the release 1.0 run the worst VDD terminal is a clock buffer of the link 1 buffer's collar, west
-of the core centre, and the west pair feeds it, with the east pair close behind. The worst VSS
-terminal is a clock buffer of the selector in the middle of the core, fed mostly by the east
-pair.
+In the release 1.0 run the worst VDD terminal is a clock buffer of the selector's bank 2, east of
+the core centre, and the east pair feeds it, with the west pair behind it. The worst VSS terminal
+is another clock buffer of the same bank, fed mostly by the east pair.
 
 At 1.25 times the worse workload
 ================================
@@ -125,5 +126,6 @@ How the figures were made
      - ``flow/scripts/ir_report.py`` (``make ir-report``)
      - the runs above
 
-``make ir-report IR_BUILD=FOLDER IR_RUN=NAME IR_COMMIT=HASH`` writes the tables and maps again from
-another build folder once its ``make signoff`` has finished.
+The tables and maps are generated. ``make signoff`` writes them at the end of the rebuild
+(``make docs``, which runs ``make ir-report`` on the build), and ``make ir-report IR_BUILD=FOLDER
+IR_RUN=NAME IR_COMMIT=HASH`` writes them again from another build folder.

@@ -493,6 +493,16 @@ The flow keeps 0.15 ns over the tester's hold on the placement estimate and mark
 dont_touch, and an ECO on the routed database adds cells where the extracted figure is short of
 0.1 ns.
 
+Hold between registers in the test modes. A path that crosses between functional clock domains (a
+scan path from one domain's register into another's, or a pointer into its synchronizer) has no
+hold check in functional mode, where the flow repairs hold, but in shift and capture both of its
+ends run on the test clock through different branches of the tree. The flow therefore repairs hold
+in each test mode as well: at the tree, every scan input and every synchronizer's first stage with
+less than 0.1 ns on the placement estimate at the fast corner gets a delay cell, and the ECO on the
+routed database adds a cell in front of any register pin whose extracted hold slack in shift or
+capture is short of 0.05 ns. Other data pins are paths of one functional clock, which the
+functional repair keeps with its own margin.
+
 Clock tree. The core clock runs from the corner pad as a planned trunk to a root near the core
 centre, where the four group clock gates, the divider and the phase counter sit, and balanced
 branches go to the four quadrants. Insertion delay is at most 3.5 ns from the pad at the slow

@@ -242,9 +242,12 @@ group 1, and so on. The waveform above moves with it, since every input change a
 belongs to a group, so the tester program repeats after four patterns.
 
 The scan-out mux follows ``scan_en``, and that path is timed in neither test mode. In the routed
-database of the release run (commit 91400fb), with the sign-off parasitics, an unconstrained path
-report at the slow corner gives 26.2 ns from the ``scan_en`` pin to the ``tx_link`` pads. The mux
-has therefore switched 32.5 ns after the capture edge, before the first strobe at 40 ns.
+database of the release 1.0 run (commit 7256b0d), with the sign-off parasitics, an unconstrained
+path report at the slow corner gives 27.4 to 29.8 ns from the ``scan_en`` pin to the ``tx_link``
+pads. The mux has therefore switched 36.1 ns after the capture edge, before the first strobe at
+40 ns. Most of that time is the ``scan_en`` net's own buffer chain, which the placement repair built
+as a string of small buffers (about 5.5 ns from the pad at the fast corner); a balanced tree would
+leave more of the 3.9 ns in hand.
 
 Chain test
 ----------

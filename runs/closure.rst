@@ -6,7 +6,7 @@ our clock report: output hold in shift at the fast corner on ``spi_miso`` and ``
 BIST enable pins of the link 0 SRAM, and the core skew with the output clock divider counted as a
 sink. This pass found the cause of each on that database, changed the flow, tried the changes in
 two trial runs, and rebuilt everything once with ``make signoff`` from a clean checkout (the
-release run of release 1.0, below). The RTL did not change.
+release run of release candidate 1, below). The RTL did not change.
 
 Output hold in shift
 --------------------
@@ -135,20 +135,21 @@ minimum-area patches (routing and DRC, 27,316 markers, with four Metal2 width an
 beside them), and the 448 unconnected supply pins, which also stopped the IR check. Parasitics,
 LVS, clocks, crossings, equivalence, power and the gate-level bench passed.
 
-Release 1.0 run
----------------
+Release candidate 1 run
+-----------------------
 
-The release 1.0 run (``make signoff THREADS=8`` at commit b62df75, ``runs/release_1_0.rst``) ended
+The release candidate 1 run (``make signoff THREADS=8`` at commit b62df75,
+``runs/release_candidate_1.rst``) ended
 ``SIGNOFF OPEN`` with the top-layer item of the routing check as its only open item, and every own
 check passed. Before and after, from sign-off (the second pass's release run at 91400fb against the
-release 1.0 run at b62df75):
+release candidate 1 run at b62df75):
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - second pass
-     - release 1.0
+     - release candidate 1
    * - output hold, ``shift``, fast corner (``spi_miso``, ``irq``)
      - -0.193 ns
      - +0.149 ns (``irq``)
@@ -187,3 +188,82 @@ Hold in ``capture`` lost 4 ps. Its worst path is a scan path from the selector i
 write pointer, which crosses clock domains in functional mode, where the flow repairs hold and
 such a path has no hold check. No step of the flow repairs hold inside the test modes, so that
 path keeps what the tree balance leaves. This is the one margin of the list that was not kept.
+
+Test-mode hold between registers
+--------------------------------
+
+Cause. The flow repairs hold against the functional constraints, and the test-mode step at the
+tree repaired only the pins. A path that crosses between functional clock domains has no hold
+check in functional mode, yet in shift and capture both of its ends run on the test clock through
+different branches of the tree. On the release candidate 1 database, timed as sign-off times it
+(its SPEF and the mode's SDC at the fast corner), 71 register pins had less than 0.1 ns of hold in
+capture and shift, every one a scan input or the first stage of a synchronizer, and the worst was
+the scan path above at +0.017 ns.
+
+Fix. Two steps, both in ``make flow``:
+
+* At the tree (``flow/scripts/test_mode_hold.tcl``), each scan input and each synchronizer's first
+  stage with less than 0.1 ns on the placement estimate gets a delay cell (the smallest,
+  ``sg13g2_dlygate4sd1_1``, about 0.09 ns at the fast corner, or the largest where the shortfall
+  is 0.08 ns or more), marked dont_touch. Other data pins are paths of one functional clock, which
+  the functional repair keeps, and a cell there would cost functional setup. On that database the
+  estimate read the selector-to-link paths up to 0.14 ns pessimistic and others optimistic, so the
+  estimate alone cannot be trusted to the last hundredth.
+* On the routed database (``flow/scripts/eco_hold_scan.tcl`` and ``eco_hold_apply.tcl``), the
+  scans that matched sign-off to the picosecond now also list every register pin short of 0.05 ns
+  in shift or capture, and the ECO puts delay cells in front of them beside the register, routes
+  incrementally and checks the extraction as before.
+
+The first version of the step stopped with a segmentation fault: it read a slack from a path end
+that a later search had already freed, so the slack is now read first. A second cell for a pin
+goes at the head of the chain that already stands in front of it rather than at the pin again.
+
+Trial. The ECO stage alone, run on a copy of the release candidate 1 build, found the three pins
+below 0.05 ns (0.017, 0.030, 0.042 ns), put a cell in front of each, routed them, and its scans
+after the change read +0.061 ns in capture and shift at the fast corner, with 24,874 of 24,880
+routed nets keeping their wires. The test-mode step at the tree, run on the same copy, added 139
+cells in capture at the fast corner and none in the other three sessions.
+
+Release 1.0 run (``runs/release_1_0.rst``), before and after from sign-off (release candidate 1 at
+b62df75 against release 1.0 at 7256b0d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release candidate 1
+     - release 1.0
+   * - hold, ``capture``, fast corner
+     - +0.017 ns
+     - +0.051 ns
+   * - hold, ``shift``, fast corner
+     - +0.017 ns
+     - +0.070 ns
+   * - hold, ``func``, fast corner
+     - +0.069 ns
+     - +0.070 ns
+   * - output hold, ``shift`` and ``capture``, fast corner
+     - +0.149 and +0.398 ns
+     - +0.179 and +0.399 ns
+   * - setup, ``func``, slow corner, pin bounds
+     - +0.622 ns (``spi_miso``)
+     - +0.947 ns (``tx_link1[3]``), +0.960 (``irq``), +0.976 (``spi_miso``)
+   * - setup, ``func``, slow corner, register to register
+     - +1.034 ns (link 4 SRAM read)
+     - +0.982 ns (link 2 SRAM read)
+   * - hold cells, own report
+     - 4.51% (1,676 cells)
+     - 4.83% (1,817 cells)
+   * - core skew over data sinks, own report
+     - 0.505 ns
+     - 0.500 ns
+   * - sign-off verdict
+     - OPEN (routing top layer only)
+     - OPEN (routing top layer only)
+
+Every margin that this pass set out to keep was kept or grown: capture hold from +0.021 ns in the
+second pass to +0.051 ns, functional hold from +0.038 to +0.070 ns, functional setup on the pin
+bounds from +0.118 to +0.947 ns. The register-to-register setup path lost 52 ps against release
+candidate 1. It is an SRAM read path that no new cell touches (a read register's data input is
+neither a scan input nor a synchronizer), so the loss comes from a different placement and routing
+of the same logic, and it stays 0.98 ns above the limit.

@@ -1,52 +1,84 @@
 Release 1.0 run
 ===============
 
-Release 1.0 is commit b62df75. The release run was ``make signoff THREADS=8`` in a fresh clone of
-that commit on the 15-core machine, with another job of 4 to 6 threads beside it for most of the
-time. It rebuilt the chip from the RTL to the routed, filled and sealed GDS, wrote the hand-off
-views, ran ``signoff run signoff/conduit_dps.toml -j 8 --record`` and then ``make checks``.
+Release 1.0 is commit 7256b0d. The release run was ``make signoff THREADS=8 RUN_NAME="release 1.0
+run"`` in a fresh clone of that commit on the 15-core machine, with the clean-clone CI run (8
+threads) and trial sessions of 4 threads beside it for its first half hour. It rebuilt the chip
+from the RTL to the routed, filled and sealed GDS, wrote the hand-off views, ran ``signoff run
+signoff/conduit_dps.toml -j 8 --record``, then ``make checks``, and last ``make docs``, which
+wrote the generated parts of the documents from the build. It took 127 minutes and ended with exit
+status 0.
+
+The earlier build that was first named release 1.0 (commit b62df75) is now release candidate 1
+(``runs/release_candidate_1.rst``). It left hold in capture and shift at +0.017 ns at the fast
+corner on a scan path that no step of the flow repaired; ``runs/closure.rst`` gives the cause and
+the fix, which are the one change from that build to this one apart from the hand-off and the
+document targets.
 
 .. list-table:: Time of each part
    :header-rows: 1
 
    * - part
      - time
-   * - ``make flow`` (synthesis to GDS, the ECO stage and the density deck)
-     - 74 min
+   * - ``make flow`` (synthesis to GDS, the test-mode hold step, the ECO stage and the density deck)
+     - 83 min
    * - ``make handoff``
-     - 1 min
+     - 1.5 min
    * - ``signoff run``
-     - 43 min
+     - 30 min
    * - ``make checks``
-     - 8 minutes
+     - 9 min
+   * - ``make docs`` (procedure figures, pinout, eight IR what-if runs four at a time, tables and maps)
+     - 3 min
 
 ``make handoff`` wrote the 15 hand-off views of the integration notes from the final database and
 read each one back (``HANDOFF PASS: 15 views``). Its manifest names the database by its checksum
-(sha256 e6e3be0e...) and the commit b62df75, and gives the GDS with seal ring and fill as
-89,649,556 bytes.
+(sha256 1f0b9004...) and the commit 7256b0d, and gives the GDS with seal ring and fill as
+89,448,676 bytes. The slow and fast SPEF carry ``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``.
+
+Test-mode hold and the ECO
+--------------------------
+
+At the tree, the test-mode step put 139 delay cells in front of scan inputs and synchronizer first
+stages in capture at the fast corner; the other three sessions needed none there::
+
+    [INFO FLW-0983] capture at fast: 139 delay cells at register pins in 1 rounds, 0 pins still
+      short of 0.10 ns, worst hold slack 0.052 ns.
+    [INFO FLW-0983] shift at fast: 0 delay cells at register pins in 0 rounds, ...
+
+On the routed database the ECO stage's scans, extracted as sign-off extracts, found two register
+pins short of 0.05 ns, and no output pin short of its 0.1 ns::
+
+    pin u_core.g_link\[6\].u_buffer.write_gray\[5\]$_DFFE_PN0P_/SCD 1 0.006
+    pin u_core.g_link\[3\].u_buffer.g_gray_sync\[4\].u_sync.stage1$_DFF_PN0_/D 1 0.046
+    [INFO FLW-0984] 2 delay cells in front of 2 register pins.
+    [INFO FLW-0997] Routed again: clock_trunk_net_210564, clock_trunk_net_110563,
+      clock_trunk_net_310565, net9174, net9798.
+    [INFO FLW-0989] 25011 of 25018 routed nets keep their wires as the first route left them.
+    [INFO FLW-0986] capture at fast: 0 register pins short of 0.05 ns, worst hold slack 0.051 ns
+    [INFO FLW-0986] shift at fast: 0 register pins short of 0.05 ns, worst hold slack 0.070 ns
+    [INFO FLW-0996] irq: setup slack 0.960 ns in func at slow
+
+The path that release candidate 1 left at +0.017 ns (selector ``oldest[28]`` into link 6's
+``write_gray[5]`` scan input) came out of this run's routing at +0.006 ns before the ECO: the
+placement estimate at the tree had it above 0.1 ns, so only the ECO on the extracted figures
+caught it. This is the first run in which the ECO stage changed the routed database; its checks
+after the change, and sign-off below, found every net extracted whole and no router violation.
 
 Sign-off
 --------
 
 Sign-off ended ``SIGNOFF OPEN``, with the top-layer item of the routing check as the only open
-item, and that item is the one that ``signoff/pending`` lists as a fault of the command (the 61
-signal ports are the bond pads that the kit draws on TopMetal2)::
+item, and that item is the one that ``signoff/pending`` lists as a fault of the command::
 
-    OPEN  routing      4 of 5 items passed, 597 s
+    OPEN  routing      4 of 5 items passed, 275 s
             fail top_layer: 61 nets above Metal5: clk_core on TopMetal2 at 360.000 105.000 um, ...
     SIGNOFF OPEN conduit_dps (not signed off): 29 passed; open: routing; not applicable: frozen,
       rebuilt, levels, record
 
 DRC with density (0 markers), LVS, antenna, parasitics, grid, IR, power, slack in all four modes at
 three corners, clocks, electrical, crossings, equivalence, the gate-level bench, bench, coverage,
-mutants and faults passed. The run wrote its main figures to ``runs/signoff.csv`` (``--record``),
-so the record check had nothing to compare.
-
-The ECO stage found no output short of its 0.1 ns margin (shift +0.265 ns, capture +0.398 ns on
-its own timer) and left the routed database as the router wrote it::
-
-    [INFO FLW-0992] No output short of hold: the routed database stands.
-    [INFO FLW-0996] spi_miso: setup slack 0.622 ns in func at slow
+mutants and faults passed. The run wrote its main figures to ``runs/signoff.csv`` (``--record``).
 
 .. list-table:: Worst path of each mode at the slow and fast corners (sign-off, ns)
    :header-rows: 1
@@ -59,81 +91,80 @@ its own timer) and left the routed database as the router wrote it::
      - hold path
    * - ``func``
      - slow
-     - +0.622
-     - ``u_spi.spi_miso`` to ``spi_miso`` (14.28 ns bound)
-     - +0.265
-     - selector ``total[5]`` to ``total[6]`` (scan input)
+     - +0.947
+     - formatter ``nibble[3]`` to ``tx_link1[3]``
+     - +0.290
+     - selector ``oldest[4]`` to link 6 ``frame_start_address[2]`` (scan input)
    * - ``func``
      - fast
-     - +1.521
+     - +1.520
      - formatter ``nibble[3]`` to ``tx_link1[3]``
-     - +0.069
-     - selector ``total[6]`` to ``total[5]`` (scan input)
+     - +0.070
+     - selector ``oldest[4]`` to link 6 ``frame_start_address[2]`` (scan input)
    * - ``shift``
      - slow
-     - +7.344
+     - +7.233
      - ``spi_mosi`` to its synchronizer
-     - +0.247
-     - selector ``oldest[28]`` to link 6 ``write_gray[5]`` (scan input)
+     - +0.290
+     - as ``func``
    * - ``shift``
      - fast
-     - +8.822
+     - +8.778
      - ``spi_mosi`` to its synchronizer
-     - +0.017
-     - selector ``oldest[28]`` to link 6 ``write_gray[5]`` (scan input)
+     - +0.070
+     - as ``func``
    * - ``capture``
      - slow
-     - +15.857
+     - +15.852
      - formatter ``nibble[3]`` to ``tx_link1[3]``
-     - +0.247
-     - selector ``oldest[28]`` to link 6 ``write_gray[5]`` (scan input)
+     - +0.290
+     - as ``func``
    * - ``capture``
      - fast
-     - +23.799
+     - +23.801
      - formatter ``nibble[3]`` to ``tx_link1[3]``
-     - +0.017
-     - selector ``oldest[28]`` to link 6 ``write_gray[5]`` (scan input)
+     - +0.051
+     - link 3 ``frame_start_held[2]`` to ``frame_start_address[2]`` (data input)
    * - ``bist``
      - slow
-     - +0.622
+     - +0.947
      - as ``func``
-     - +0.265
+     - +0.290
      - as ``func``
    * - ``bist``
      - fast
-     - +1.521
+     - +1.520
      - as ``func``
-     - +0.069
+     - +0.070
      - as ``func``
 
 The worst register-to-register setup path in ``func`` at the slow corner, apart from the pin
-bounds, is the link 4 SRAM read: ``B_DOUT[8]`` to ``read_word[8]`` at +1.034 ns. The output
-hold in the test modes at the fast corner is +0.149 ns in shift (``irq``) and +0.398 ns in
-capture (``tx_link3[0]``).
+bounds, is the link 2 SRAM read, ``B_DOUT`` to ``read_word[15]``, at +0.982 ns; the pin bounds
+give +0.960 ns on ``irq`` and +0.976 ns on ``spi_miso``. The output hold in the test modes at the
+fast corner is +0.179 ns in shift (``irq``) and +0.399 ns in capture (``tx_link3[0]``).
 
-Other figures of the run: 93.9 mW at the functional workload (52.3 mW of it in the pads), static
-drop 0.414% (4.97 mV) on VDD and 0.283% on VSS, clock insertion 2.63 ns and port skew 0.19 ns,
-clock pin slew 113 ps at the typical corner, 25,463 placed cells in 607,675 um2, 190,474 vias and
-0 router violations.
+Other figures of the run: 93.82 mW at the functional workload (52.3 mW of it in the pads), static
+drop 0.339% (4.07 mV) on VDD and 0.308% (3.70 mV) on VSS, clock insertion 2.62 ns, port skew
+0.130 ns in ``func`` and 0.242 ns in ``capture``, clock pin slew 112 ps at the typical corner,
+25,647 placed cells in 609,958 um2, 190,708 vias and 0 router violations. The bench took 20.2 s.
 
 Release bars
 ------------
 
 ``signoff run signoff/conduit_dps.toml --release --out build/signoff/release -j 6`` on the same
-database said::
+database, started once the release run had written its figures to ``runs/signoff.csv``, took 25
+minutes and said::
 
-    FAIL  routing      4 of 5 items passed, 1008 s
+    FAIL  routing      4 of 5 items passed, 333 s
             fail top_layer: 61 nets above Metal5: clk_core on TopMetal2 at 360.000 105.000 um, ...
-    FAIL  record       14 of 18 items passed, 0 s
-            fail hold_slack_ns: 0.016964, recorded as -0.193 (within 0.143)
-            fail setup_slack_ns: 0.62151, recorded as 0.11812 (within 0.143)
-    SIGNOFF FAIL conduit_dps (not signed off): 29 passed; failed: routing, record; not applicable:
-      frozen, rebuilt, levels
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL conduit_dps (not signed off): 30 passed; failed: routing; not applicable: frozen,
+      rebuilt, levels
 
-With ``--release`` nothing may stay open, so the top-layer item fails. The record check compared
-the run with ``runs/signoff.csv`` as the release commit holds it, from the second pass, because the
-``--release`` run started before the release run had written its own figures there. Every other
-check passed. Release 1.0 is therefore not signed off.
+With ``--release`` nothing may stay open, so the top-layer item, which ``signoff/pending`` lists as
+a fault of the command, fails. The record check compared the run with the figures that the
+release run had just recorded and passed. Every other check passed. Release 1.0 is therefore not
+signed off, and the top-layer item is the only reason.
 
 Own checks
 ----------
@@ -145,19 +176,20 @@ Every check of the project's own passed on the release 1.0 database (``make chec
     SCAN FLUSH PASS: 8 chains, groups 12.5 ns apart, 3854 shifts and 2 capture pulses
     NETLIST BIST PASS: all nine SRAMs pass March C- with both planes in traffic, fail it inverted,
       and a silent plane times out
+    procedure figures: the document's chain table and run times are those of this database
     PROCEDURE PASS: 146 checks of both simulations against the procedure
     CLOCKS func PASS: insertion within 3.5 ns of the clk_core pad, skew within 0.6 ns in every
       domain and from core to clk_out, clock-generating registers met at slow_1p08V_125C and
       fast_1p32V_m40C, SRAM lead within -0.56 to 1.68 ns
     CLOCKS shift PASS: insertion within 3.5 ns of the clk_core pad and skew within 0.6 ns in every
       shift group
-    HOLD BUFFERS PASS: 4.51% of the cell area, limit 8.0%
+    HOLD BUFFERS PASS: 4.83% of the cell area, limit 8.0%
     SHIFT IR PASS: both rails within 1.6% at 1.0 times the shift workload's power
     BIST TIMING PASS: read and compare paths of all 9 collars are timed in bist mode
-    HELD NETS slow_1p08V_125C PASS: 979 nets within their slew, capacitance and fanout limits
-    HELD NETS typ_1p20V_25C PASS: 979 nets within their slew, capacitance and fanout limits
-    HELD NETS fast_1p32V_m40C PASS: 979 nets within their slew, capacitance and fanout limits
-    TOP LAYER PASS: 171716 segments on 24880 signal and clock nets, none above Metal5 outside the pads
+    HELD NETS slow_1p08V_125C PASS: 977 nets within their slew, capacitance and fanout limits
+    HELD NETS typ_1p20V_25C PASS: 977 nets within their slew, capacitance and fanout limits
+    HELD NETS fast_1p32V_m40C PASS: 977 nets within their slew, capacitance and fanout limits
+    TOP LAYER PASS: 172206 segments on 25020 signal and clock nets, none above Metal5 outside the pads
     PINS PASS: every pad on its side and in its order, bond pad centres at the table offset plus
       360.000 um
 
@@ -171,42 +203,51 @@ Every check of the project's own passed on the release 1.0 database (``make chec
      - skew
    * - core (data sinks)
      - 4,709
-     - 2.448
-     - 1.943
-     - 0.505
+     - 2.436
+     - 1.936
+     - 0.500
    * - rxa
      - 556
-     - 1.596
-     - 1.240
-     - 0.356
+     - 1.604
+     - 1.233
+     - 0.371
    * - rxb
      - 556
-     - 1.694
-     - 1.213
-     - 0.482
+     - 1.727
+     - 1.193
+     - 0.535
    * - ``clk_out``
      - 26
-     - 2.195
-     - 2.032
-     - 0.164
+     - 2.204
+     - 2.036
+     - 0.168
    * - core and ``clk_out`` together
      - 4,735
-     - 2.448
-     - 1.943
-     - 0.505
+     - 2.436
+     - 1.936
+     - 0.500
+   * - shift groups 0 to 3
+     - 1,483, 1,461, 1,435, 1,451
+     - 1.334 to 1.409
+     - 1.033 to 1.079
+     - 0.301, 0.344, 0.301, 0.262
 
-The output clock divider sits 1.300 ns before the earliest core leaf, with +2.413 / +2.759 ns of
-setup and hold at its data input at the slow corner and +5.160 / +1.080 ns at the fast one; the
-phase counter sits 0.207 ns after the earliest leaf, with +0.383 ns of hold at the fast corner or
-more. The SRAM read clock leads its registers by 0.128 to 0.425 ns, inside the -0.56 to 1.68 ns
-that the specification derives. The scan chains are 741, 742, 731, 730, 718, 717, 726 and 725
-registers long.
+The output clock divider sits 1.297 ns before the earliest core leaf, with +2.435 / +2.749 ns of
+setup and hold at its data input at the slow corner and +5.171 / +1.074 ns at the fast one; the
+phase counter sits 0.216 ns after the earliest leaf, with +0.370 ns of hold at the fast corner or
+more. The SRAM read clocks lead their read registers by 0.077 to 0.404 ns, inside the derived range
+of -0.56 to 1.68 ns. The hold cells are 1,817 (29,417 um2 of 608,564 um2 of standard cells).
+The shift IR drop is 1.730 mV (0.144%) on VDD and 1.616 mV (0.135%) on VSS at 18.90 mW in the
+core.
 
-What was not done
------------------
+Documents
+---------
 
-Hold in ``capture`` at the fast corner is +0.017 ns, 4 ps less than the +0.021 ns of the second
-pass, on a scan path from the selector to link 6's write pointer. The flow repairs hold in
-functional mode only, where that path crosses clock domains and has no hold check, so the test
-modes keep what the tree balance leaves. No step of the flow repairs it, and no ECO was made for
-it.
+``make docs`` wrote the chain table and BIST run times of the test procedure (unchanged apart from
+the run's name), the pinout (positions unchanged), and the tables and maps of both IR drop
+reports. It named the commit 7256b0d-dirty, because the run had written its own record into the
+work tree before the documents' step began, and the IR tables read "release 1.0 run run", because
+their generator adds the word run to ``RUN_NAME``. The committed documents were written again from the
+same build with the same generators (``make procedure-figures``, ``make pinout-doc`` and ``make
+ir-tables``) naming commit 7256b0d; the IR what-if runs keep the name that they recorded. The
+Makefile now takes the commit once when ``make`` starts.

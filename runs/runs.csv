@@ -27,4 +27,5 @@ pad ring table,floorplan (pad ring cells as in the release floorplan),,,,,,,top_
 bench time,RTL bench with coverage and mutants,,,,,,,bench_time.rst
 closure trial 1 (make flow at bee4e19; sign-off timing groups only),GDS and sign-off timing,0.390,0.000,0.015 (shift),0,not run; 1 trunk net partly extracted,,closure.rst
 closure trial 2 (make signoff at 54e1503; 6 threads),GDS sign-off and own checks,0.680,0.000,0.011 (shift),0,27316 (minimum-area patches lost in the ECO),606293,closure.rst
-release 1.0 (make signoff THREADS=8 at b62df75),GDS sign-off and own checks,0.622,0.000,0.017 (shift and capture),0,0,606521,release_1_0.rst
+release candidate 1 (make signoff THREADS=8 at b62df75),GDS sign-off and own checks,0.622,0.000,0.017 (shift and capture),0,0,606521,release_candidate_1.rst
+release 1.0 (make signoff THREADS=8 at 7256b0d),GDS sign-off own checks and documents,0.947,0.000,0.051 (capture),0,0,609958,release_1_0.rst

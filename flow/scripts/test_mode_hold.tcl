@@ -123,8 +123,8 @@ proc short_registers {margin} {
   return $found
 }
 
-# A register pin that is still short after a round gets its next cell at the head of its chain,
-# since insert_buffer stops with a crash when it is given the same load pin twice. The cell follows
+# A register pin that is still short after a round gets its next cell at the head of its chain, so
+# that the cells stand in a row from the driver side and no load pin is given twice. The cell follows
 # the shortfall: about 0.09 ns at the fast corner for the smallest delay cell, 0.24 for the largest.
 proc chain_head {pin} {
   set iterm [sta::sta_to_db_pin $pin]

@@ -12,54 +12,56 @@ memory BIST.
 
 ## Release 1.0
 
-Release 1.0 is commit b62df75. One `make signoff THREADS=8` in a fresh clone of that commit, the
-release 1.0 run (`runs/release_1_0.rst`), rebuilt the chip from the RTL to a routed, filled and
-sealed GDS, wrote the hand-off views (`make handoff`), ran `signoff run` and every check of the
-project's own. The picture above is that run's GDS.
+Release 1.0 is commit 7256b0d. One `make signoff THREADS=8 RUN_NAME="release 1.0 run"` in a fresh
+clone of that commit, the release 1.0 run (`runs/release_1_0.rst`), rebuilt the chip from the RTL
+to a routed, filled and sealed GDS, wrote the hand-off views (`make handoff`), ran `signoff run`,
+every check of the project's own (`make checks`) and wrote the generated parts of the documents
+(`make docs`). The picture above is that run's GDS. An earlier build at commit b62df75, first named
+release 1.0, is now release candidate 1 (`runs/release_candidate_1.rst`).
 
 **The design is not signed off.** Sign-off ended `SIGNOFF OPEN`, with one open item: the routing
 check's top-layer item, which counts the 61 signal ports, and these are the bond pads that the kit
 draws on TopMetal2. That item is a fault of the command on a padded die (`signoff/pending`), and
 `make check-top-layer` stands in for it and passes. Every other check of sign-off passed, DRC with
 density, LVS, timing in all four modes at three corners and IR among them. `signoff run --release`
-on the same database ended `SIGNOFF FAIL`, on the same top-layer item and on the record check,
-which compared the run with the figures of the second pass. The RTL is frozen.
+on the same database ended `SIGNOFF FAIL` on that item alone, with the record check passed. The RTL
+is frozen.
 
 ## Targets and results
 
-Every figure comes from the release 1.0 run at commit b62df75 unless the table names another run.
+Every figure comes from the release 1.0 run at commit 7256b0d unless the table names another run.
 The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, `bytes_per_cycle` of the workload | 1.0 | 1.0 | release 1.0 (sign-off bench) |
-| setup, `func` and `bist`, slow corner, extracted | 0 ns | +0.622 ns on the `spi_miso` bound; +1.034 ns register to register (link 4 SRAM read) | release 1.0 |
-| setup, `shift` and `capture`, slow corner | 0 ns | +7.344 and +15.857 ns | release 1.0 |
-| hold, `func` and `bist`, slow and fast | 0 ns | +0.265 and +0.069 ns | release 1.0 |
-| hold, `shift`, slow and fast | 0 ns | +0.247 and +0.017 ns; tester's output hold +0.149 ns (`irq`, fast) | release 1.0 |
-| hold, `capture`, slow and fast | 0 ns | +0.247 and +0.017 ns; tester's output hold +0.398 ns (fast) | release 1.0 |
+| setup, `func` and `bist`, slow corner, extracted | 0 ns | +0.947 ns on the `tx_link1[3]` output (+0.960 `irq`, +0.976 `spi_miso` bounds); +0.982 ns register to register (link 2 SRAM read) | release 1.0 |
+| setup, `shift` and `capture`, slow corner | 0 ns | +7.233 and +15.852 ns | release 1.0 |
+| hold, `func` and `bist`, slow and fast | 0 ns | +0.290 and +0.070 ns | release 1.0 |
+| hold, `shift`, slow and fast | 0 ns | +0.290 and +0.070 ns; tester's output hold +0.179 ns (`irq`, fast) | release 1.0 |
+| hold, `capture`, slow and fast | 0 ns | +0.290 and +0.051 ns; tester's output hold +0.399 ns (fast) | release 1.0 |
 | slew, capacitance, fanout | the kit's limits | met at every corner | release 1.0 (sign-off `electrical`) |
-| held nets (`test_mode`, `scan_en`, BIST and group enables) | the kit's limits | 979 nets within their limits at the three corners | release 1.0 (`make report-held-nets`) |
-| core clock insertion from the pad | 3.5 ns | 2.63 ns (sign-off) | release 1.0 |
-| skew per domain, over the sinks that exchange data | 0.6 ns | core 0.505 ns, rxa 0.356, rxb 0.482, out 0.164; core and `clk_out` leaves together 0.505 ns | release 1.0 (`make report-clocks`) |
-| skew per shift group | 0.6 ns | 0.293, 0.310, 0.292 and 0.249 ns | release 1.0 (`make report-clocks`) |
-| SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.128 to 0.425 ns | release 1.0 (`make report-clocks`) |
-| port skew, clock pin slew | 0.5 ns, 150 ps | 0.19 ns, 113 ps | release 1.0 (sign-off `clocks`) |
-| hold buffers | 8% of cell area | 4.51% (1,676 cells) | release 1.0 (`make report-hold`) |
-| static drop, functional workload, per rail | 1.6% at its own power | VDD 0.414% (4.97 mV), VSS 0.283% at 93.9 mW (52.3 mW in the pads) | release 1.0 (sign-off `ir`) |
-| static drop at 1.25 times the worse workload (functional) | 2% | VDD 0.518%, VSS 0.354% (scaled, and confirmed by a re-run of the shift IR script) | release 1.0 (`make ir-report`) |
-| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.146% (1.75 mV), VSS 0.123% (1.48 mV) at 18.9 mW in the core | release 1.0 (`make report-shift-ir`) |
+| held nets (`test_mode`, `scan_en`, BIST and group enables) | the kit's limits | 977 nets within their limits at the three corners | release 1.0 (`make report-held-nets`) |
+| core clock insertion from the pad | 3.5 ns | 2.62 ns (sign-off) | release 1.0 |
+| skew per domain, over the sinks that exchange data | 0.6 ns | core 0.500 ns, rxa 0.371, rxb 0.535, out 0.168; core and `clk_out` leaves together 0.500 ns | release 1.0 (`make report-clocks`) |
+| skew per shift group | 0.6 ns | 0.301, 0.344, 0.301 and 0.262 ns | release 1.0 (`make report-clocks`) |
+| SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.077 to 0.404 ns | release 1.0 (`make report-clocks`) |
+| port skew, clock pin slew | 0.5 ns (1.5 ns in the test modes), 150 ps | 0.130 ns in `func`, 0.242 ns in `capture`; 112 ps | release 1.0 (sign-off `clocks`) |
+| hold buffers | 8% of cell area | 4.83% (1,817 cells) | release 1.0 (`make report-hold`) |
+| static drop, functional workload, per rail | 1.6% at its own power | VDD 0.339% (4.07 mV), VSS 0.308% (3.70 mV) at 93.8 mW (52.3 mW in the pads) | release 1.0 (sign-off `ir`) |
+| static drop at 1.25 times the worse workload (functional) | 2% | VDD 0.424%, VSS 0.385% (scaled, and confirmed by a re-run of the shift IR script) | release 1.0 (`make docs`, IR what-if runs) |
+| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.144% (1.73 mV), VSS 0.135% (1.62 mV) at 18.9 mW in the core | release 1.0 (`make report-shift-ir`) |
 | scan chains | 8, within 5% of the mean | 8 chains of 717 to 742 registers, within 1.8% of the mean; flush passes with 2 captures | release 1.0 (`make scan-flush`) |
 | latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | release 1.0 (`make latency`) |
 | memory BIST on the netlist, links active | all nine SRAMs | pass, fail when inverted, and a silent plane times out | release 1.0 (`make netlist-bist`) |
 | test procedure followed by both netlist benches | every check | 146 checks passed | release 1.0 (`make procedure-check`) |
 | router violations, DRC with fill and density, LVS | 0, clean, clean | 0, clean, clean | release 1.0 |
-| signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or patch above Metal5 outside the pads (171,716 segments) | release 1.0 (`make check-top-layer`) |
+| signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or patch above Metal5 outside the pads (172,206 segments) | release 1.0 (`make check-top-layer`) |
 | pad sides and order | as the pad ring table | 73 pads on their sides, in order and at their slot offsets | release 1.0 (`make check-pins`) |
 | gate-level bench, equivalence, crossings, antennas | pass | pass on the final netlist | release 1.0 |
 | mutants | 85% and 70% | 96.7% and 95% (both survivors equivalent) | release 1.0 |
 | coverage | 90% lines and branches | 99.7% and 98.9% | release 1.0 |
-| bench time | 40 s | 24.9 s | release 1.0 (sign-off `rtl_simulation_s`) |
+| bench time | 40 s | 20.2 s | release 1.0 (sign-off `rtl_simulation_s`) |
 
 ## Repository
 
@@ -96,13 +98,15 @@ SG13G2 kit in `$PDK_ROOT`. No file of the kit is copied into the repository.
 | `make scan-chains` | the scan chain description of the final database into `build/flow/handoff/` |
 | `make procedure-check` | the scan flush and netlist BIST against the test procedure |
 | `make procedure-figures FIGURES_RUN=...` | the chain table and BIST run times of the test procedure from one named run |
-| `make ir-report IR_BUILD=... IR_RUN=... IR_COMMIT=...` | the what-if runs of the shift IR script on one build folder's final database (about 30 minutes), then the tables and drop maps of the two IR drop reports from that folder's sign-off output and those runs (`make ir-tables` writes the tables and maps alone) |
-| `make signoff` | the whole rebuild from a clean checkout, hand-off views, `signoff run` and `make checks` |
+| `make ir-report IR_BUILD=... IR_RUN=... IR_COMMIT=...` | the what-if runs of the shift IR script on one build folder's final database (eight runs, four side by side, about 10 minutes), then the tables and drop maps of the two IR drop reports from that folder's sign-off output and those runs (`make ir-tables` writes the tables and maps alone) |
+| `make docs RUN_NAME=...` | the generated parts of the documents from this build: the procedure figures, the pinout and both IR reports' tables and maps, each naming the run and the commit |
+| `make signoff RUN_NAME=...` | the whole rebuild from a clean checkout, hand-off views, `signoff run`, `make checks` and `make docs` |
 
 `make handoff` writes the Liberty view and the SPEF of each corner from a session with that
 corner's libraries alone and every clock propagated, and the SDC of each mode from the final
-database. The Liberty views model the functional mode only, and the SPEF carries the kit's nominal
-RC at every corner (Integration notes, Hand-off views). On the release database the target took
+database. The Liberty views model the functional mode only and leave out the board's driving
+cells, and each SPEF carries sign-off's capacitance scale for its corner (Integration notes,
+Hand-off views). On the release database the target took
 80 s on two threads with the hand-off check (commit 4981196, run record "Hand-off views of the
 release database").
 
@@ -117,12 +121,17 @@ Every pad's side, slot offset, function and test function stand once, in `flow/p
 pad script places the ring from it, `make pin-list` takes the functions from it, and
 `make check-pins` holds the pin list of the database to it.
 
-The release 1.0 run, `make signoff THREADS=8` in a fresh clone, took 125 minutes on a machine of 15
-cores that ran other jobs of 4 to 6 threads beside it: 74 minutes for `make flow`, 1 minute for
-`make handoff`, 43 minutes for `signoff run` and 8 minutes for `make checks`. The generated parts
-of the documents are not written by `make signoff` itself. For release 1.0, `make ir-report`,
-`make pinout-doc` and the procedure figures were run on the build of that run afterwards, and
-their output is committed with the run's name and commit.
+The release 1.0 run, `make signoff THREADS=8` in a fresh clone, took 127 minutes on a machine of 15
+cores that ran other jobs of 4 to 8 threads beside it for its first half hour: 83 minutes for
+`make flow`, 1.5 minutes for `make handoff`, 30 minutes for `signoff run`, 9 minutes for
+`make checks` and 3 minutes for `make docs`. `make docs` writes the procedure figures, the pinout
+and the IR reports' tables and maps into `doc/` with the run's name (`RUN_NAME`) and commit; a
+release's record commits them. In the release 1.0 run the documents' step named the commit
+7256b0d-dirty, since the run had already written its record into the work tree; the committed
+documents were written again from the same build by the same generators with the commit 7256b0d
+(`runs/release_1_0.rst`). The Makefile now takes the commit once when `make` starts, and
+`RUN_NAME` now names the run without the word run (`RUN_NAME="release 1.0"`), which the IR
+report's generator adds itself.
 
 ## RTL freeze
 
@@ -138,15 +147,24 @@ Every check of the project's own passed on the release 1.0 database. The bench h
 (`tb/pending` is absent).
 
 The nine bench runs take 85.8 billion instructions in sign-off's build, against 160.8 billion for
-the bench of the second pass, and 24.9 s of CPU in the release 1.0 run against the 40 s budget in
+the bench of the second pass, and 20.2 s of CPU in the release 1.0 run against the 40 s budget in
 `design.json` (run record *Bench time*). Both surviving mutants are equivalent, as the design
 review argues under *Surviving mutants*.
 
 Known weaknesses of release 1.0, each written down in its run record:
 
-- Hold in `capture` and `shift` at the fast corner is +0.017 ns on one scan path, which no step of
-  the flow repairs (`runs/release_1_0.rst`).
-- The ECO stage found nothing to do in the release 1.0 run, so its routing was tried only on copies
-  of earlier databases (`runs/closure.rst`).
-- The hand-off SPEF carries the kit's nominal RC at every corner, where sign-off scales the
-  capacitance by 0.88 and 1.12 (`runs/handoff_views.rst`).
+- Hold in `capture` at the fast corner is +0.051 ns, just over the 0.05 ns that the ECO stage
+  keeps on register pins. The placement estimate at the tree misjudges these cross-domain paths by
+  up to 0.14 ns either way, so the last step rests on the ECO's extracted figures
+  (`runs/closure.rst`).
+- The release 1.0 run is the first in which the ECO stage changed the routed database (two delay
+  cells). Its router reworked five untouched nets, three of them clock trunk nets, which the stage
+  routed again and checked; sign-off then found every net extracted whole and no violation
+  (`runs/release_1_0.rst`).
+- The worst register-to-register setup path in `func` at the slow corner lost 52 ps against
+  release candidate 1 (+0.982 ns against +1.034 ns), from a different placement of the same logic
+  (`runs/closure.rst`).
+- The `scan_en` net is buffered as a string of small buffers, about 5.5 ns from the pad at the fast
+  corner, so the scan-out mux settles 36.1 ns after the capture edge at the slow corner, 3.9 ns
+  before the tester's first strobe. That path is timed in neither test mode and is reported in the
+  test procedure (Capture).
