@@ -291,8 +291,9 @@ one-cycle bound, and the clock-to-output of ``spi_miso`` and ``irq``. Note the f
   otherwise count into every arc from an input, the clock input's too. The integrator's own drive
   applies on top.
 * The models carry no on-chip variation. With the 5% derate of the functional constraints,
-  ``irq`` reaches its pin 12.71 ns after the ``clk_core`` edge at the slow corner, and the model
-  gives 12.10 ns (second pass's release database at commit 91400fb, hand-off SPEF).
+  ``irq`` reaches its pin 13.32 ns after the ``clk_core`` edge at the slow corner (sign-off), and
+  the slow model gives 12.39 ns into 10 pF with the clock propagated through its clock-tree arc
+  (9.91 ns with an ideal clock), both on the release 1.0 run's database at commit 7256b0d.
 * The test modes and memory BIST have no model. They are timed on the netlist with the mode's SDC.
 
 Parasitics. The SPEF files are extracted by OpenRCX with the kit's rules, one session per corner.
