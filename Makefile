@@ -230,6 +230,7 @@ handoff:
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/conduit_dps.gds
 	$(MAKE) --no-print-directory pin-list PIN_LIST=$(HANDOFF_DIR)/conduit_dps.pins.csv
 	$(MAKE) --no-print-directory scan-chains CHAIN_LIST=$(HANDOFF_DIR)/conduit_dps.chains
+	$(MAKE) --no-print-directory check-spares SPARE_LIST=$(HANDOFF_DIR)/conduit_dps.spares
 	$(MAKE) --no-print-directory handoff-check
 
 # Each view read back as its user reads it: the LEF and the models in OpenROAD with their pins

@@ -65,10 +65,10 @@ VERILATOR_MODELS = $(CELL_MODELS) tests/scan_flush/sg13g2_clock_gates.v $(SRAM_M
 
 .PHONY: checks simulation-netlist reset-x scan-flush netlist-bist procedure-check scan-chains procedure-figures latency \
   report-clocks report-hold report-shift-ir report-bist-timing report-held-nets check-top-layer pin-list check-pins \
-  pinout-doc ir-runs ir-tables ir-report
+  pinout-doc ir-runs ir-tables ir-report check-spares report-scan-enable
 
 checks: reset-x latency scan-flush netlist-bist procedure-check report-clocks report-hold report-shift-ir \
-  report-bist-timing report-held-nets check-top-layer check-pins
+  report-bist-timing report-held-nets check-top-layer check-pins check-spares report-scan-enable
 
 # Reset X in four-state Icarus. Icarus cannot index the selector's two-dimensional packed arrays
 # with a variable, so the RTL is read through yosys-slang and simulated as elaborated.
@@ -231,6 +231,22 @@ report-hold:
 	  grep -A100 "^standard cells" $(call report_dir,$(ODB_CTS))/hold_buffers.log; \
 	  $(call stopped,$(call report_dir,$(ODB_CTS))/hold_buffers.log,HOLD BUFFERS)
 
+# Scan enable in capture mode at the slow and fast corners, one session each: its tree, insertion
+# delay and spread, the slack of its paths and the scan-out pads' settling time, on sign-off's
+# parasitics once routed and on the placement estimate before
+report-scan-enable:
+	@test -f "$(ODB_CTS)" || { echo "SCAN ENABLE FAIL: no database after clock tree synthesis (ODB=...)"; exit 1; }
+	mkdir -p $(call report_dir,$(ODB_CTS))
+	status=0; for corner in $(SLACK_CORNERS); do \
+	  case $$corner in slow*) liberty="$(SLOW_LIBERTY)";; fast*) liberty="$(FAST_LIBERTY)";; esac; \
+	  ODB=$(ODB_CTS) CORNER=$$corner LIBERTY="$$liberty" SDC_DIR=$(CURDIR)/flow/sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef \
+	    $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/report_scan_enable.tcl \
+	    > $(call report_dir,$(ODB_CTS))/scan_enable_$$corner.log 2>&1 || status=1; \
+	  grep -h "^SCAN ENABLE" $(call report_dir,$(ODB_CTS))/scan_enable_$$corner.log; \
+	  grep -q "^SCAN ENABLE $$corner PASS" $(call report_dir,$(ODB_CTS))/scan_enable_$$corner.log || status=1; \
+	done; $(call stopped,$(call report_dir,$(ODB_CTS))/scan_enable_*.log,SCAN ENABLE)
+
 ACTIVITY ?= $(CHECKS_BUILD)/scan_flush/$(notdir $(basename $(ODB_PLACED)))/shift.vcd
 ACTIVITY_SCOPE ?= scan_flush_tb/dut
 
@@ -311,6 +327,24 @@ export PINOUT_RUN
 pinout-doc: pin-list
 	@test -n "$$PINOUT_RUN" || { echo "PINOUT FAIL: name the run and commit of the database (PINOUT_RUN=...)"; exit 1; }
 	$(PYTHON) flow/scripts/pinout_doc.py $(PIN_LIST) "$$PINOUT_RUN" doc/pinout.rst
+
+# Spare cells of the final database against the spare plan, and their list. A database from before
+# the clock tree needs REQUIRE_DONT_TOUCH=0, since its spare flip-flops are not yet dont_touch.
+SPARE_ODB           = $(or $(ODB),$(RESULTS)/6_final.odb)
+SPARE_LIST         ?= $(CHECKS_BUILD)/spares/conduit_dps.spares
+REQUIRE_DONT_TOUCH ?= 1
+
+check-spares:
+	@test -f "$(SPARE_ODB)" || { echo "SPARE CHECK FAIL: no final database $(SPARE_ODB) (ODB=...)"; exit 1; }
+	mkdir -p $(call report_dir,$(SPARE_ODB))
+	rm -f $(SPARE_LIST)
+	DATABASE=$(SPARE_ODB) SPARE_LIST=$(SPARE_LIST) REQUIRE_DONT_TOUCH=$(REQUIRE_DONT_TOUCH) \
+	  $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/check_spares.tcl \
+	  > $(call report_dir,$(SPARE_ODB))/spares.log 2>&1; status=$$?; \
+	  sed -n '/^island /,/^dont_touch /p' $(call report_dir,$(SPARE_ODB))/spares.log; \
+	  grep "^SPARE CHECK" $(call report_dir,$(SPARE_ODB))/spares.log; \
+	  grep -q "^SPARE CHECK PASS" $(call report_dir,$(SPARE_ODB))/spares.log || status=1; \
+	  $(call stopped,$(call report_dir,$(SPARE_ODB))/spares.log,SPARE CHECK)
 
 # IR drop reports of the hand-off, from one build folder: its sign-off output for the functional
 # workload, and runs of report_shift_ir.tcl on its final database for the shift workload and the

@@ -61,7 +61,7 @@ export PLACE_DENSITY = 0.60
 # The row pieces beside the SRAMs start off the site grid of the full rows, which
 # improve_placement does not allow for (DPL-0314, DPL-0033)
 export ENABLE_DPO = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

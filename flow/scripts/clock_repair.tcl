@@ -2,6 +2,14 @@
 
 set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/corner_rc.tcl
+
+# Spare flip-flops take dont_touch now that the tree is built
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 # Port budgets and generated clocks are taken again from the constraints, now that the tree

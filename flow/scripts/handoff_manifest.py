@@ -21,6 +21,7 @@ def expected_views():
     views += [
         ("conduit_dps.pins.csv", "pin list", "any", "any"),
         ("conduit_dps.chains", "scan chains", "shift, capture", "any"),
+        ("conduit_dps.spares", "spare cells", "any", "any"),
     ]
     return views
 

@@ -14,17 +14,20 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The tester holds test mode high and scan enable low for the capture pulse
+# The tester holds test mode high through the capture cycle
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Board
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 10.0 [all_outputs]
 
 # Tester timing on every other pin. The reset reaches the flip-flops through the synchronizer
-# bypass, so it is timed here like any other input.
-set held_inputs {clk_core test_mode scan_en}
+# bypass, so it is timed here like any other input. Scan enable falls 6.25 ns after the last shift
+# edge and rises 6.25 ns after the capture edge, one capture period before the next edge in both
+# cases, so it is timed here too: to every scan enable pin, to the group gates, and through the
+# scan-out muxes to the tx_link pads. The flip-flops' scan inputs are then timed in this mode as
+# well as their data inputs.
+set held_inputs {clk_core test_mode}
 set inputs {}
 foreach port [get_ports -filter "direction == input" *] {
   if {[get_full_name $port] ni $held_inputs} {

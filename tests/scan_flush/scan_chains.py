@@ -127,7 +127,9 @@ def main():
     args = parser.parse_args()
 
     cells, loads, drivers = read_netlist(args.netlist)
-    scan_flops = {name for name, (master, _pins) in cells.items() if is_scan_flop(master)}
+    # Spare flip-flops stay off the chains by plan
+    scan_flops = {name for name, (master, _pins) in cells.items()
+                  if is_scan_flop(master) and not name.startswith("spare_")}
     problems = []
     on_chains = set()
     chains = []
