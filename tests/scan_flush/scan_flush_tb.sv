@@ -14,6 +14,12 @@ module scan_flush_tb;
   localparam real CAPTURE_PERIOD = 50.0;
   localparam real CAPTURE_HIGH   = 25.0;
 
+  // Capture constraints on scan_en: input delays, capture period, period less the output delay
+  localparam real SCAN_EN_DELAY_MIN = 2.5;
+  localparam real SCAN_EN_DELAY_MAX = 10.0;
+  localparam real SCAN_EN_PERIOD    = 50.0;
+  localparam real SCAN_OUT_VALID    = 30.0;
+
   localparam int  CHAINS     = 8;
   localparam int  GROUPS     = 4;
   localparam int  SEGMENTS   = 5;
@@ -95,6 +101,67 @@ module scan_flush_tb;
   int shifts [GROUPS];
   int capture_marks [$];
 
+  // Scan enable against the capture constraints. A change before the first edge belongs to scan
+  // entry, which has no edge to be timed from.
+  real scan_en_late = 0.0;
+  bit  clock_started = 1'b0;
+  real latest_edge;
+  bit  scan_en_pending = 1'b0;
+  real scan_en_change;
+  real scan_en_edge;
+  bit  scan_en_rose = 1'b0;
+  int  scan_en_checked = 0;
+  int  scan_en_violations = 0;
+
+  always @(posedge clk_core) begin
+    if (scan_en_pending && $realtime - scan_en_edge < SCAN_EN_PERIOD) begin
+      $display("SCAN FLUSH FAIL: scan_en changed at %0.3f ns, next clk_core edge %0.3f ns after the edge at %0.3f ns",
+               scan_en_change, $realtime - scan_en_edge, scan_en_edge);
+      scan_en_violations++;
+    end
+    scan_en_pending = 1'b0;
+    clock_started = 1'b1;
+    latest_edge = $realtime;
+  end
+
+  always @(scan_en)
+    if (clock_started) begin
+      scan_en_checked++;
+      scan_en_change = $realtime;
+      scan_en_edge = latest_edge;
+      scan_en_rose = scan_en;
+      scan_en_pending = 1'b1;
+      if ($realtime - latest_edge < SCAN_EN_DELAY_MIN || $realtime - latest_edge > SCAN_EN_DELAY_MAX) begin
+        $display("SCAN FLUSH FAIL: scan_en %s at %0.3f ns, %0.3f ns after the clk_core edge at %0.3f ns",
+                 scan_en ? "rose" : "fell", $realtime, $realtime - latest_edge, latest_edge);
+        scan_en_violations++;
+      end
+    end
+
+  // The scan-out muxes switch with scan_en, so no strobe until the pads are valid again
+  task automatic check_strobe_after_rise(input int group);
+    if (scan_en_rose && $realtime < scan_en_edge + SCAN_OUT_VALID) begin
+      $display("SCAN FLUSH FAIL: scan_en rose at %0.3f ns, group %0d strobed %0.3f ns after the edge at %0.3f ns",
+               scan_en_change, group, $realtime - scan_en_edge, scan_en_edge);
+      scan_en_violations++;
+    end
+  endtask
+
+  // Scan enable, later by +scan_en_late_ns when asked. With no delay the change is made in line,
+  // because Verilator resumes a #0 in its inactive region and does not evaluate the netlist again.
+  task automatic drive_scan_en(input bit value);
+    if (scan_en_late == 0.0)
+      scan_en = value;
+    else
+      fork
+        begin
+          automatic bit level = value;
+          #(scan_en_late);
+          scan_en = level;
+        end
+      join_none
+  endtask
+
   // Scan-in of chain k is bit 0 of rxa_link k or rxb_link k-4
   task automatic drive_scan_in(input int chain, input bit value);
     if (chain < 4)
@@ -123,6 +190,7 @@ module scan_flush_tb;
   // Before shift m the last register holds the bit shifted in as bit m - length, unless a capture
   // pulse came after that bit went in
   task automatic strobe_group(input int group);
+    check_strobe_after_rise(group);
     for (int chain = 2 * group; chain < 2 * group + 2; chain++) begin
       int upcoming;
       int source;
@@ -194,6 +262,12 @@ module scan_flush_tb;
       $display("SCAN FLUSH FAIL: chains of %0d registers do not fit the bench", longest);
       $finish;
     end
+    void'($value$plusargs("scan_en_late_ns=%f", scan_en_late));
+    if (scan_en_late < 0.0) begin
+      $display("SCAN FLUSH FAIL: scan_en_late_ns must not be negative");
+      $finish;
+    end
+
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -276,13 +350,13 @@ module scan_flush_tb;
       end
       wait_until(moment + INPUT_DELAY);
       if (capture) begin
-        scan_en = 1'b1;
+        drive_scan_en(1'b1);
         wait_until(moment + CAPTURE_HIGH);
         clk_core = 1'b0;
       end else begin
         drive_group(index % GROUPS);
         if (index + 1 < edges && edge_capture[index + 1])
-          scan_en = 1'b0;
+          drive_scan_en(1'b0);
       end
       if (next_shift && strobe_time >= moment + INPUT_DELAY) begin
         wait_until(strobe_time);
@@ -299,6 +373,15 @@ module scan_flush_tb;
       if (errors[chain] != 0 || checked[chain] < 2 * chain_length[chain] || captured_changes[chain] == 0)
         failed = 1'b1;
     end
+    if (scan_en_pending) begin
+      $display("SCAN FLUSH FAIL: scan_en changed at %0.3f ns, no clk_core edge after it", scan_en_change);
+      scan_en_violations++;
+    end
+    if (scan_en_checked == 0)
+      $display("SCAN FLUSH FAIL: scan_en did not change after scan entry");
+    $display("scan_en changes checked: %0d, %0d outside the capture timing", scan_en_checked, scan_en_violations);
+    if (scan_en_checked == 0 || scan_en_violations != 0)
+      failed = 1'b1;
     if (failed)
       $display("SCAN FLUSH FAIL");
     else
