@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan.
 They worked concrete cases through it and reported only faults they could show. A second reading
-of the plan and the requirements added R16 to R18. Each row gives the failing case, its severity,
+of the plan and the requirements added R16 to R18. The scan enable's timing and the spare cells were
+added to the specification later and reviewed the same way, which gave R19 to R25. Each row gives
+the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``).
 
@@ -142,6 +144,62 @@ their plusargs (``test=NAME``).
        plane is alive. The slot moves without hold-off at its next first payload byte unless it
        is forced.
      - ``test=deadplane`` (all-ones from the death to the next first payload byte)
+   * - R19
+     - serious
+     - The spare flip-flops' clock pins are tied low, so OpenSTA's ``check_setup`` reports 36
+       unclocked register pins, which sign-off's constrained check may count in every mode.
+     - Kept as the plan states: a spare must stay out of the tree and every timing path. The
+       trial and release sign-off runs show whether the check counts a tied clock pin; an entry
+       with its reason is added where it does.
+     - Sign-off ``constrained`` on the trial and release databases
+   * - R20
+     - serious
+     - An island at the median of its unit's registers can fall on an SRAM (plane B receivers,
+       which sit on both sides of their macros) or in a channel blockage (buffers of links 2 and
+       3), and after legalization its cells end up in the pin-register band of a macro.
+     - Each island moves to the nearest spot 30 um clear of every macro and 10 um clear of the
+       channel blockages. The spare check fails on a spare within 20 um of a macro or in a
+       blockage.
+     - ``make check-spares`` (failed on a trial placement before the margin was widened)
+   * - R21
+     - serious
+     - The aligner's read pointers sit by both buffer groups, so one island left most of its
+       registers several hundred um away; the same held for the formatter's output registers.
+     - The aligner and the formatter each get two islands, cut at the median of their registers.
+       The specification gives the placement rule instead of a distance that does not hold.
+     - Island positions in the flow log (``FLW-1012``)
+   * - R22
+     - serious
+     - Any change that uses a spare leaves it untied and driven, so the spare check in the
+       hand-off target would fail on every database after a metal-only change.
+     - A used spare is renamed with the prefix ``eco_`` after its ``dont_touch`` and tie cell are
+       removed. The check counts only ``spare_`` cells and notes, without failing, an island that
+       keeps part of its mix.
+     - ``make check-spares``
+   * - R23
+     - serious
+     - A spare scan flip-flop cannot be stitched in metal alone: every leaf of the scan enable
+       tree already drives 8 loads, the kit's limit, and so do many clock leaves.
+     - Scan enable leaves drive 7 loads at most (836 leaves). A new flip-flop takes its clock
+       from a leaf below 8 sinks, with skew checked again.
+     - Tree levels in the flow log (``FLW-1001``); ``make report-scan-enable``
+   * - R24
+     - minor
+     - The spare ``sg13g2_dfrbpq_1`` would add a state bit off the chains, against the rule that
+       only the phase counter and the divider are.
+     - It is kept for changes to those two clock-generating registers; every other new state bit
+       uses the spare ``sg13g2_sdfrbpq_1``.
+     - Specification, spare mix
+   * - R25
+     - minor
+     - The scan enable table's hold row left out the clock's insertion at the pin, the budget
+       sentence gave the output pad 9 ns (it takes about 4.3 ns at the slow corner), and the test
+       procedure still called the scan-out path untimed and said ``scan_en`` changes only while
+       ``clk_core`` is low, though it rises 6.25 ns into the capture pulse.
+     - Table and sentence corrected. The procedure limits the low-clock rule to ``test_mode``
+       (the group gates latch their enables while the clock is high) and gives the release
+       run's scan-out figures.
+     - ``make report-scan-enable``; ``make procedure-check``
 
 Surviving mutants
 =================

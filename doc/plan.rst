@@ -598,6 +598,52 @@ Capture runs ``clk_test`` at 20 MHz with all four gates open. In both test modes
 are bypassed (``rst_n`` drives the resets directly), the SRAM clocks are stopped, and the ``DOUT``
 registers take a bypass value.
 
+Scan enable. The tester changes ``scan_en`` only around a capture pulse, each time 6.25 ns after a
+rising edge of ``clk_core``: it falls after the last shift edge of a load and rises after the
+capture edge. The next rising edge follows one capture period (50 ns) after the edge before the
+change in both cases, whichever group the load ended in, since the capture edge opens every gate and
+the first shift edge after it is simply the next edge of the test clock. Each chain's first strobe
+after the capture comes 10 ns before its group's next edge, so the earliest is 40 ns after the
+capture edge. Capture mode times the enable from its pin against ``clk_test`` inside the locked
+tester budget (input delay 2.5 to 10 ns, output delay up to 20 ns of the 50 ns period), which
+contains the procedure's figures, so no multicycle path is needed. Shift holds it at 1 and the
+functional modes at 0 by case analysis, as before.
+
+.. list-table:: Scan enable timing, from the pin, at the slow and the fast corner alike
+   :header-rows: 1
+
+   * - path
+     - the procedure gives
+     - timed in capture mode
+   * - ``scan_en`` to every SE pin and to the four group gates, setup
+     - 43.75 ns (change at 6.25 ns, next edge at 50 ns)
+     - 40 ns less setup and uncertainty (change at 10 ns)
+   * - ``scan_en`` to every SE pin and group gate, hold
+     - no change before 6.25 ns after the edge
+     - 2.5 ns plus the enable's shortest path, less the clock's insertion at the pin, its hold time
+       and 0.05 ns of uncertainty
+   * - ``scan_en`` through the scan-out mux to ``tx_link*[1:0]``
+     - 33.75 ns (change at 6.25 ns, first strobe at 40 ns)
+     - 20 ns (change at 10 ns, valid at 30 ns)
+
+The scan-out path is therefore held 13.75 ns tighter than the tester needs. Of its 20 ns, the
+output pad into the 10 pF board load takes about 4.3 ns at the slow corner, and the rest is the
+input pad, the gate that forms the shift select, its fanout buffer, the mux and the output hold
+delay cells. The scan flush bench checks on every change of ``scan_en`` that the program keeps the
+timing of the middle column (a change 2.5 to 10 ns after an edge, the next edge at least 50 ns
+after that edge, and no strobe within 30 ns of it).
+
+The enable reaches 5,850 scan enable pins and the 20 functional clock gates. The kit allows a
+fanout of 8, so the net needs at least five buffer levels (8 to the fourth power is 4,096). The
+flow builds it after global placement as a tree from where its loads lie: the loads are cut in
+halves along the wider side of their spread until each part holds 7 or fewer, one buffer drives
+each part from its centre, and the buffers are grouped the same way, 8 or fewer at a time, level
+by level up to one root buffer beside the pad. A leaf drives 7 loads at most, so that a spare
+flip-flop stitched into a chain by a metal-only change can take its scan enable from the nearest
+leaf. That gives 836 leaf buffers, 105, 14 and 2 above them, and the root. The buffers are kept
+from later repair. The gate that forms the shift select for the scan-out muxes and the group gates
+stays on the pad's own net, so that the scan-out path does not pass through the tree.
+
 Memory BIST. The BIST controller runs a March C- test (``up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; up r0``, solid data backgrounds) on all nine SRAMs at once, at 140 MHz from the core
 clock on the ``*_BIST_CLK`` pins. It writes the two-port macros through port A's BIST pins and reads
@@ -722,6 +768,96 @@ sums and decision logic at about 60% density.
 
 Signals route on Metal1 to Metal5. The SRAMs block Metal1 to Metal4, so only Metal5 crosses a
 macro.
+
+Spare cells
+-----------
+
+Spare cells in the base layers let a later functional change be made in metal alone. They are
+placed after global placement, once the scan chains are stitched, in islands beside the logic that
+such a change can touch. An island starts at the median position of its unit's registers, which
+keep their RTL names in the flat netlist, so it follows the unit wherever placement puts it. A unit
+whose registers spread wide is first cut in halves at their median. The island then moves, in 5 um
+steps, to the nearest spot that keeps it 30 um clear of every macro (the 20 um band along an edge
+belongs to the SRAM pin registers, and legalization may move a spare a row or two) and 10 um clear
+of the channel blockages.
+
+.. list-table:: Spare islands
+   :header-rows: 1
+
+   * - island
+     - beside the registers of
+   * - ``selector_sw``, ``selector_nw``, ``selector_se``, ``selector_ne``
+     - the selector, in quarters, because its four history banks spread over its whole region
+   * - ``aligner_w``, ``aligner_e``
+     - the aligner, in a west and an east half, because its read pointers sit by both buffer groups
+   * - ``formatter_s``, ``formatter_n``
+     - the formatter, in a south and a north half, along the east output registers
+   * - ``registers_spi``, ``monitor``
+     - the registers and the SPI slave, and the monitor
+   * - ``receiver_a01``, ``receiver_a23``, ``receiver_b01``, ``receiver_b23``
+     - the receivers of links 0 and 1 and of links 2 and 3 of each plane
+   * - ``buffer_a01``, ``buffer_a23``, ``buffer_b01``, ``buffer_b23``
+     - the elastic buffers' logic of the same link pairs
+   * - ``clocking_reset``
+     - the clock root and the reset synchronizers
+   * - ``bist``
+     - the BIST controller
+
+Each of the 20 islands holds the same 14 cells:
+
+.. list-table:: Spare mix per island
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any small function
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - 1 each
+     - gating, a parity bit, a select
+   * - ``sg13g2_buf_2``
+     - 1
+     - a long or heavily loaded new net
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold on a changed path
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new state bit, stitched into the nearest chain of its group
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - a change to the clock-generating registers (the shift phase counter and the output clock
+       divider), which stay off the chains
+
+That is 280 spares, 1.7% of the 16,250 logic cells of synthesis (buffers not counted), and about
+6,600 um2 with their tie cells, 1.3% of the cell area. A typical metal-only fix adds a few gates and
+at most one or two flip-flops in one unit, and 20 islands give every unit at least one complete set
+beside the middle of its logic. The aligner's per-link logic and the formatter's output registers
+reach furthest from their islands, a few hundred um at the ends. More islands would mostly add
+leakage and crowd the selector region, which is the densest part of the core.
+
+Every input of a spare is tied low through its own ``sg13g2_tielo`` cell and its output is left
+open. A spare flip-flop's clock and reset are tied off in the same way, so the clock tree builder
+never sees it as a sink and it stays in reset. Spares are created after the chains are stitched and
+join no chain, clock net or timing path. Every spare and its tie cell are ``dont_touch``; the
+flip-flops get it only after the clock tree is built, because the tree builder stops on a
+``dont_touch`` register. A spare is named ``spare_<island>_<index>_<cell>`` and its tie cell
+``spare_<island>_<index>_tie``.
+
+A change that uses a spare clears ``dont_touch`` on it and on its tie cell, removes the tie cell,
+and renames the spare with the prefix ``eco_``, so that the checks count it as logic from then on.
+A new flip-flop takes its clock from the nearest leaf of its domain that drives fewer than 8 sinks,
+its reset from the domain's reset net, and its scan enable from the nearest leaf of the scan enable
+tree, each of which has a free load. It joins the nearest chain of its group, and chain balance,
+skew, setup and hold are then checked again like any other change.
+
+``make check-spares`` lists the spares of the final database by island and kind, and fails on an
+island with no spare left, an input that is not tied, an output that drives anything, a spare on a
+scan chain or clock net, a spare within 20 um of a macro or in a channel blockage, or a spare
+without ``dont_touch``. An island that holds only part of its mix, as after a change, is noted. The
+list goes with the hand-off views.
 
 Power
 =====

@@ -78,9 +78,11 @@ Pin states
      - not compared
 
 "Pattern" means the value that the scan pattern gives the pin in the capture cycle. ``test_mode``
-and ``scan_en`` switch the clock muxes at the roots of the receive and output trees and the group
-gates, so they change only while ``clk_core`` is low. In shift ``tx_clk`` follows group 2 inverted
-and is low for half a test clock in every group period.
+switches the clock muxes at the roots of the receive and output trees, so it changes only while
+``clk_core`` is low. ``scan_en`` opens and closes the group gates, which hold their enable while
+``clk_core`` is high, so it changes at the times that the Capture table and the tester timing
+give, even during the capture pulse. In shift ``tx_clk`` follows group 2 inverted and is low for
+half a test clock in every group period.
 
 In both test modes the reset synchronizers are bypassed, so ``rst_n`` clears every flip-flop
 directly. The receive clocks are not used, because the muxes at the tree roots take the group
@@ -283,6 +285,9 @@ belongs to one group is timed from that group's edges, because its registers cha
    * - ``rst_n``
      - held at 1
      - change 2.5 to 10 ns after the edge
+   * - ``scan_en``
+     - held at 1
+     - fall 2.5 to 10 ns after the last shift edge, rise 2.5 to 10 ns after the capture edge
    * - scan outputs (``tx_link*[1:0]``)
      - valid from 30 ns after their group's edge until 4 ns after its next edge
      - valid from 30 ns after the edge until 4 ns after the next edge

@@ -60,5 +60,22 @@ scan register, so the 18 spare scan flip-flops failed both. They now leave out c
      - (no check)
      - PASS, 252 spares in 18 islands
 
+Islands clear of the macros
+---------------------------
+
+The plan's first form put each island at the median of its unit's registers. On the same trial
+placement that put the plane B receivers' islands on their SRAMs and the island of links 2 and 3's
+buffers in a channel blockage. The islands now move to the nearest spot clear of the macros and
+blockages, the aligner and the formatter get two islands each (20 islands, 280 spares), and the
+check fails on a spare within 20 um of a macro or in a channel blockage. With a 20 um margin in the
+spare script, legalization pushed two cells of the monitor island back into the band, and the check
+caught them on the legalized trial placement::
+
+    SPARE CHECK FAIL: spare_monitor_12_tie lies within 20 um of u_core.u_monitor.u_ram.u_macro
+    SPARE CHECK FAIL: spare_monitor_08_xor2_1 lies within 20 um of u_core.u_monitor.u_ram.u_macro
+
+With 30 um in the script the same placement passes (``SPARE CHECK PASS: 280 spares in 20
+islands``), and the damage script still fails it, now on both aligner islands.
+
 Not run: the check on a routed or final database (no final database with spares exists yet), the
 hand-off target with its new spare list, and ``make checks``.

@@ -21,15 +21,8 @@ read_db $database
 set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] spare_plan.tcl]
 
-# Islands of the plan, with the selector cut into quarters as the spare script does
-set islands {}
-foreach {island pattern} $spare_islands {
-  if {$island eq "selector"} {
-    lappend islands selector_sw selector_nw selector_se selector_ne
-  } else {
-    lappend islands $island
-  }
-}
+# Islands of the plan, with the cut units in their parts as the spare script makes them
+set islands [spare_island_names $spare_islands]
 set kinds [dict keys $spare_mix]
 
 proc plain {object} {
@@ -254,7 +247,37 @@ foreach island $islands {
   if {[llength $missing] == [llength $kinds]} {
     lappend problems "island $island has no spare"
   } elseif {[llength $missing]} {
-    lappend problems "island $island lacks part of the mix: [join $missing {, }]"
+    # A metal-only change renames the spares it takes, so a used island keeps only part of its mix
+    puts "SPARE CHECK NOTE: island $island holds part of its mix: [join $missing {, }]"
+  }
+}
+
+# No spare or tie may sit over a macro, in the 20 um band along a macro edge that the plan keeps
+# for the SRAM pin registers, or in a channel blockage
+set band [ord::microns_to_dbu 20.0]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list "lies within 20 um of [$inst getName]" [expr {[$box xMin] - $band}] [expr {[$box yMin] - $band}] \
+      [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list "lies in a channel blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout where x_min y_min x_max y_max
+    if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+      lappend problems "[$inst getName] $where"
+      break
+    }
   }
 }
 

@@ -32,6 +32,9 @@ proc tree_split {members fanout} {
 set pad [$block findInst u_pad_scan_en]
 set root_net [[$pad findITerm p2c] getNet]
 set fanout 8
+# Each leaf keeps one load free for the scan enable of a spare flip-flop that a metal-only change
+# stitches into a chain
+set leaf_fanout 7
 set loads {}
 set control {}
 set pending [list $root_net]
@@ -77,7 +80,7 @@ while {[llength $members] > $fanout} {
   set master [$db findMaster [lindex $level_masters [expr {min($level, [llength $level_masters] - 1)}]]]
   set next {}
   set index 0
-  foreach part [tree_split $members $fanout] {
+  foreach part [tree_split $members [expr {$level == 0 ? $leaf_fanout : $fanout}]] {
     set name scan_enable_tree_${level}_$index
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block $name]

@@ -10,15 +10,14 @@ set tie_master [$db findMaster sg13g2_tielo]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 
-# Middle of each island's registers, by median. The selector's registers are first cut into
-# quarters at their median x and, on each side, their median y.
+# Middle of each island's registers, by median, with cut units halved at the median first
 proc median {values} {
   set sorted [lsort -integer $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
 set places {}
-foreach {island pattern} $spare_islands {
+foreach {island pattern cut} $spare_islands {
   set points {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
@@ -29,27 +28,99 @@ foreach {island pattern} $spare_islands {
   if {![llength $points]} {
     utl::error FLW 1011 "Spare island $island finds no register of its unit."
   }
-  if {$island ne "selector"} {
-    lappend places $island [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]
-    continue
-  }
-  set cut_x [median [lmap point $points {lindex $point 0}]]
-  foreach side {w e} {
-    set half [lmap point $points {
-      expr {($side eq "w") == ([lindex $point 0] < $cut_x) ? $point : [continue]}
-    }]
-    set cut_y [median [lmap point $half {lindex $point 1}]]
-    foreach level {s n} {
-      set quarter [lmap point $half {
-        expr {($level eq "s") == ([lindex $point 1] < $cut_y) ? $point : [continue]}
-      }]
-      lappend places selector_$level$side [median [lmap point $quarter {lindex $point 0}]] \
-        [median [lmap point $quarter {lindex $point 1}]]
+  set parts [list {} $points]
+  foreach axis [split [string map {- {}} $cut] {}] {
+    set index [expr {$axis eq "x" ? 0 : 1}]
+    set letters [expr {$axis eq "x" ? {w e} : {s n}}]
+    set halves {}
+    foreach {suffix group} $parts {
+      set middle [median [lmap point $group {lindex $point $index}]]
+      foreach letter $letters low {1 0} {
+        set half [lmap point $group {
+          expr {([lindex $point $index] < $middle) == $low ? $point : [continue]}
+        }]
+        dict set suffix $axis $letter
+        lappend halves $suffix $half
+      }
     }
+    set parts $halves
+  }
+  foreach {suffix group} $parts {
+    set name $island
+    if {[dict size $suffix]} {
+      append name _
+      foreach axis {y x} {
+        if {[dict exists $suffix $axis]} {
+          append name [dict get $suffix $axis]
+        }
+      }
+    }
+    lappend places $name [median [lmap point $group {lindex $point 0}]] [median [lmap point $group {lindex $point 1}]]
   }
 }
 
+# An island is moved to the nearest spot, in 5 um steps, that keeps it off the macros, out of the
+# 20 um band along their edges that the pin registers take, and out of the channel blockages. The
+# band is taken 10 um wider here, since legalization can move a spare down or up a row or two.
+set band [ord::microns_to_dbu 30.0]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $band}] [expr {[$box yMin] - $band}] \
+      [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]]
+  }
+}
+set margin [ord::microns_to_dbu 10.0]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set core [$block getCoreArea]
+set island_width [ord::microns_to_dbu 70.0]
+set island_height [expr {3 * $row_height}]
+set step [ord::microns_to_dbu 5.0]
+
+proc island_free {x y} {
+  upvar keepouts keepouts core core island_width island_width island_height island_height
+  set x_max [expr {$x + $island_width}]
+  set y_max [expr {$y + $island_height}]
+  if {$x < [$core xMin] || $y < [$core yMin] || $x_max > [$core xMax] || $y_max > [$core yMax]} {
+    return 0
+  }
+  foreach keepout $keepouts {
+    lassign $keepout x_min y_min other_x_max other_y_max
+    if {$x_max > $x_min && $x < $other_x_max && $y_max > $y_min && $y < $other_y_max} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set snapped {}
 foreach {island middle_x middle_y} $places {
+  set found 0
+  for {set ring 0} {$ring <= 100 && !$found} {incr ring} {
+    for {set dx -$ring} {$dx <= $ring && !$found} {incr dx} {
+      foreach dy [lsort -unique [list [expr {$ring - abs($dx)}] [expr {abs($dx) - $ring}]]] {
+        set x [expr {$middle_x + $dx * $step - $island_width / 2}]
+        set y [expr {$middle_y + $dy * $step - $island_height / 2}]
+        if {[island_free $x $y]} {
+          set found 1
+          break
+        }
+      }
+    }
+  }
+  if {!$found} {
+    utl::error FLW 1013 "Spare island $island finds no free spot within 500 um of its registers."
+  }
+  lappend snapped $island $x [expr {$y + $row_height / 2}] \
+    [ord::dbu_to_microns [expr {abs($x + $island_width / 2 - $middle_x) + abs($y + $island_height / 2 - $middle_y)}]]
+}
+
+foreach {island middle_x middle_y moved} $snapped {
   # Spares in two rows around the middle, each with its tie cell beside it
   set index 0
   set x $middle_x
@@ -77,8 +148,8 @@ foreach {island middle_x middle_y} $places {
       incr index
     }
   }
-  utl::info FLW 1012 [format "Spare island %s: %d cells at %.1f %.1f um." $island $index \
-    [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y]]
+  utl::info FLW 1012 [format "Spare island %s: %d cells at %.1f %.1f um, %.0f um from the middle of its registers." \
+    $island $index [ord::dbu_to_microns $middle_x] [ord::dbu_to_microns $middle_y] $moved]
 }
 
 # Supplies first, since a dont_touch cell takes no new connection
