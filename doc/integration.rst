@@ -200,6 +200,20 @@ Scan, capture and memory BIST are run as the :doc:`test_procedure` describes. Sc
 pads, ``test_mode``, ``scan_en``, ``rst_n`` and ``clk_core`` on the tester, and memory BIST the SPI
 pins with both receive clocks running.
 
+``scan_en`` is timed in capture mode like the other tester inputs: it may change 2.5 to 10 ns after
+a rising edge of ``clk_core``, and the next edge must follow one capture period (50 ns) after that
+edge. The specification (Test, scan enable) derives this from the test procedure, and the scan
+flush bench checks that its tester program keeps it.
+
+Spare cells
+===========
+
+The base layers carry 280 spare cells in 20 islands beside the units, for functional changes in
+metal alone. The specification (Floorplan, spare cells) gives the islands, the mix and how a change
+takes a spare. ``conduit_dps.spares`` lists every spare of the delivered database with its island,
+kind, instance name and position. Spares are ``dont_touch``, their inputs are tied low through their
+own tie cells and their outputs are open, so they are in no timing path of the delivered views.
+
 Hand-off views
 ==============
 
@@ -248,6 +262,10 @@ of the database and the commit, and it fails if a view is missing or empty.
    * - ``conduit_dps.chains``
      - scan chain description
      - ``shift``, ``capture``
+     - all
+   * - ``conduit_dps.spares``
+     - spare cells by island and kind
+     - all
      - all
 
 The corners are those of the kit's libraries. Every corner has its own SRAM timing, so no view

@@ -83,7 +83,9 @@ while {[llength $members] > $fanout} {
   foreach part [tree_split $members [expr {$level == 0 ? $leaf_fanout : $fanout}]] {
     set name scan_enable_tree_${level}_$index
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # A net must not share its buffer's name: the SPEF reader takes the net's node "name:7" for
+    # pin 7 of the instance
+    set net [odb::dbNet_create $block scan_enable_${level}_$index]
     [$buffer findITerm X] connect $net
     set x 0
     set y 0
@@ -116,7 +118,7 @@ while {[llength $members] > $fanout} {
 # short.
 set root_master [$db findMaster sg13g2_buf_8]
 set root [odb::dbInst_create $block $root_master scan_enable_tree_root]
-set net [odb::dbNet_create $block scan_enable_tree_root]
+set net [odb::dbNet_create $block scan_enable_root]
 [$root findITerm X] connect $net
 foreach member $members {
   [[lindex $member 0] findITerm A] connect $net
