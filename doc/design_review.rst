@@ -148,10 +148,11 @@ their plusargs (``test=NAME``).
      - serious
      - The spare flip-flops' clock pins are tied low, so OpenSTA's ``check_setup`` reports 36
        unclocked register pins, which sign-off's constrained check may count in every mode.
-     - Kept as the plan states: a spare must stay out of the tree and every timing path. The
-       trial and release sign-off runs show whether the check counts a tied clock pin; an entry
-       with its reason is added where it does.
-     - Sign-off ``constrained`` on the trial and release databases
+     - Kept as the plan states: a spare must stay out of the tree and every timing path. Sign-off
+       does not count a register whose clock pin is tied (``constrained`` passed with the 36 tied
+       pins on the trial database), so no entry is needed.
+     - Sign-off ``constrained`` (trial run, record "Scan enable tree and spare cells, trial
+       runs", and the release 1.1 run)
    * - R20
      - serious
      - An island at the median of its unit's registers can fall on an SRAM (plane B receivers,
