@@ -90,12 +90,25 @@ foreach source $sources {
   }
   foreach net [tree_nets $source] {
     set figures {}
+    # Antenna diodes count as capacitance but not as fanout, as in sign-off's electrical check
+    set diodes 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]]} {
+        incr diodes
+      }
+    }
     foreach check $checks {
       set worst ""
       foreach pin [get_pins -of_objects $net] {
         set name [get_full_name $pin]
-        if {[dict exists $limits $check $name] && ($worst eq "" || [dict get $limits $check $name] < $worst)} {
-          set worst [dict get $limits $check $name]
+        if {[dict exists $limits $check $name]} {
+          set slack [dict get $limits $check $name]
+          if {$check eq "max_fanout" && [get_property $pin direction] eq "output"} {
+            set slack [expr {$slack + $diodes}]
+          }
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
         }
       }
       if {$worst eq ""} {
@@ -110,7 +123,7 @@ foreach source $sources {
     if {$figures eq {none none none}} {
       lappend failures "[get_full_name $net] has no limit at any pin"
     }
-    set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+    set loads [expr {[llength [get_pins -of_objects $net -filter "direction == input"]] - $diodes}]
     puts [format "%-58s %6d %9s %9s %9s" [get_full_name $net] $loads {*}$figures]
     incr count
   }
