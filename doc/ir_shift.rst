@@ -12,10 +12,8 @@ workload.
 The sign-off command analyses the functional workload alone, so every shift figure here comes from
 the project's own scripts, ``flow/scripts/report_shift_power.tcl`` for the power and
 ``flow/scripts/report_shift_ir.tcl`` for the grid. They ran on the final database and the scan
-flush activity of the release 1.0 run of ``make signoff`` at commit 7256b0d, at the script commit that
-each table names. The script commit reads 7256b0d-dirty because the run had already written its own
-record (the sign-off figures and the regenerated documents) into the work tree when the what-if
-runs began; no script differed from the commit.
+flush activity of the release 1.1 run of ``make signoff`` at commit b1fac06, at the script commit that
+each table names, which is b1fac06 as well.
 
 Workload
 ========
@@ -29,7 +27,7 @@ The table gives the share measured from the dump.
 
 The power comes from OpenROAD's ``report_power`` on the final database with parasitics extracted
 by the flow's rules, the shift constraints and the typical corner (1.2 V, 25 C). The SRAM clocks
-are stopped in shift, so the SRAMs draw only leakage.
+are stopped in shift, so the SRAMs draw almost nothing.
 
 .. include:: ir/shift_power.rst
 
@@ -51,17 +49,18 @@ pad pair that feeds the worst drop.
 
 .. include:: ir/shift_maps.rst
 
-In shift the current gathers in the selector region in the middle of the core, which holds a third
-of the registers, while the SRAMs rest. Both rails drop most there, and the drop falls off toward
-the east and west pads, which deliver about four fifths of the current (see the pad currents
-below). As in the functional analysis, the worst terminal of each rail sits on a short piece of
-Metal1 rail that reads above the rows around it. The solver splits the rail where cell pins
-overlap it, and on those pieces it joins the rail to its via stack through a sliver a few
-nanometres wide, so the figure is pessimistic there. We report the solver's figure as it stands.
+In shift the current gathers in the selector region in the middle of the core, which holds about
+half of the registers, while the SRAMs rest. Both rails drop most there, and the drop falls off
+toward the east and west pads, which deliver about four fifths of the current (see the pad
+currents below). As in the functional analysis, the worst terminal of each rail sits on a piece of
+Metal1 rail that reads above the rows around it, and both are large clock buffers. In the release
+1.1 run no sliver lies between either of them and its via stack (see the functional report), so we
+report the solver's figure as it stands.
 
-In the release 1.0 run the worst VDD terminal is a clock buffer of the selector's bank 2, east of
-the core centre, and the east pair feeds it, with the west pair behind it. The worst VSS terminal
-is another clock buffer of the same bank, fed mostly by the east pair.
+In the release 1.1 run the worst VDD terminal is a clock buffer of the selector's bank 1, just
+south-east of the core centre, and the east pair feeds it, with the west pair behind it. The worst
+VSS terminal is a clock buffer of bank 2, further to the south-east, and the east pair again
+delivers the largest share of its current.
 
 At 1.25 times the worse workload
 ================================
@@ -83,7 +82,7 @@ VDD analysis and its VSS pad left out of the VSS analysis.
 
 .. include:: ir/shift_pads.rst
 
-In the release 1.0 run the east pair carries the most current on both rails, as in the functional
+In the release 1.1 run the east pair carries the most current on both rails, as in the functional
 workload, and losing one of its pads still leaves both rails far inside the limit.
 
 What is left out
@@ -93,8 +92,8 @@ What is left out
   core-side current flows along the supply buses of the pad ring, not through the core grid.
 * The IO supplies. IOVDD and IOVSS feed no core cell and are not analysed.
 * The SRAMs' internal grid. Each macro's current is drawn at its supply pins, and the kit's
-  abstract shows no grid inside the macro. In shift the SRAMs draw only leakage, so this leaves
-  out almost nothing here.
+  abstract shows no grid inside the macro. In shift the SRAMs draw about a thousandth of the core
+  power, so this leaves out almost nothing here.
 * Dynamic drop and decoupling. The analysis is static, with each cell's average current over the
   128 shifts, and the staggered groups spread the shift current over the four edges of the
   50 ns period.
@@ -118,10 +117,10 @@ How the figures were made
      - release final database, the dump above
    * - worst drop, drop maps, 1.25 times, pad currents, a pad left out
      - ``report_shift_ir.tcl`` (the same targets)
-     - release 1.0 final database, the instance power above
+     - release 1.1 final database, the instance power above
    * - functional figures in the shared table
      - sign-off ``power`` and ``ir`` checks
-     - release 1.0 run
+     - release 1.1 run
    * - tables and maps in this document
      - ``flow/scripts/ir_report.py`` (``make ir-report``)
      - the runs above

@@ -642,7 +642,8 @@ by level up to one root buffer beside the pad. A leaf drives 7 loads at most, so
 flip-flop stitched into a chain by a metal-only change can take its scan enable from the nearest
 leaf. That gives 836 leaf buffers, 105, 14 and 2 above them, and the root. The buffers are kept
 from later repair. The gate that forms the shift select for the scan-out muxes and the group gates
-stays on the pad's own net, so that the scan-out path does not pass through the tree.
+stays on the pad's own net, so that the scan-out path does not pass through the tree. The
+placement repair puts one buffer on the long wire from the pad to that gate.
 
 Memory BIST. The BIST controller runs a March C- test (``up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; up r0``, solid data backgrounds) on all nine SRAMs at once, at 140 MHz from the core

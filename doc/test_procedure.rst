@@ -243,13 +243,14 @@ The first load after the reset pulse starts with group 0, the load after the fir
 group 1, and so on. The waveform above moves with it, since every input change and every strobe
 belongs to a group, so the tester program repeats after four patterns.
 
-The scan-out mux follows ``scan_en``, and that path is timed in neither test mode. In the routed
-database of the release 1.0 run (commit 7256b0d), with the sign-off parasitics, an unconstrained
-path report at the slow corner gives 27.4 to 29.8 ns from the ``scan_en`` pin to the ``tx_link``
-pads. The mux has therefore switched 36.1 ns after the capture edge, before the first strobe at
-40 ns. Most of that time is the ``scan_en`` net's own buffer chain, which the placement repair built
-as a string of small buffers (about 5.5 ns from the pad at the fast corner); a balanced tree would
-leave more of the 3.9 ns in hand.
+The scan-out mux follows ``scan_en``, and capture mode times that path from the pin like any
+tester input (input delay 2.5 to 10 ns, pads valid 30 ns after the edge), which is 10 ns stricter
+than the first strobe at 40 ns. In the routed database of the release 1.1 run (commit b1fac06), with
+the sign-off parasitics, the scan-out pads have settled 19.6 ns after the capture edge at the slow
+corner when ``scan_en`` rises 6.25 ns after it, 20.4 ns before the first strobe, and 11.8 ns after it
+at the fast corner. The enable reaches every scan enable pin through its buffer tree 1.7 to 2.6 ns
+after the pin at the slow corner and 0.7 to 1.0 ns at the fast corner, well inside the 43.75 ns
+before the next edge (``make report-scan-enable``).
 
 Chain test
 ----------

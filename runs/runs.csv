@@ -29,3 +29,6 @@ closure trial 1 (make flow at bee4e19; sign-off timing groups only),GDS and sign
 closure trial 2 (make signoff at 54e1503; 6 threads),GDS sign-off and own checks,0.680,0.000,0.011 (shift),0,27316 (minimum-area patches lost in the ECO),606293,closure.rst
 release candidate 1 (make signoff THREADS=8 at b62df75),GDS sign-off and own checks,0.622,0.000,0.017 (shift and capture),0,0,606521,release_candidate_1.rst
 release 1.0 (make signoff THREADS=8 at 7256b0d),GDS sign-off own checks and documents,0.947,0.000,0.051 (capture),0,0,609958,release_1_0.rst
+scan enable and spares trial 1 (stages 3_3 onward at f76525a on release 1.0's placed pads; 8 threads),GDS and sign-off,0.910,0.000,0.069 (all modes),0,0,617961,scan_enable_and_spares_trial.rst
+scan enable and spares trial 2 (stages 3_3 to 5_1 with the scripts of 34ae797; 8 threads),global route,,,,0,,,scan_enable_and_spares_trial.rst
+release 1.1 (make signoff THREADS=8 at b1fac06),GDS sign-off own checks and documents,0.962,0.000,0.061 (capture),0,0,619810,release_1_1.rst

@@ -77,5 +77,8 @@ caught them on the legalized trial placement::
 With 30 um in the script the same placement passes (``SPARE CHECK PASS: 280 spares in 20
 islands``), and the damage script still fails it, now on both aligner islands.
 
-Not run: the check on a routed or final database (no final database with spares exists yet), the
-hand-off target with its new spare list, and ``make checks``.
+On the final database of the release 1.1 run the check passed in the hand-off target, with
+``dont_touch`` required::
+
+    dont_touch required: 280 of 280 spares and 280 of 280 ties have it
+    SPARE CHECK PASS: 280 spares in 20 islands

@@ -4,64 +4,79 @@ Conduit-DPS is a dual-plane fabric selector for the line cards of a redundant SO
 cross-connect. It receives the same traffic from fabric planes A and B on eight 4-bit links at
 70 MHz, checks the BIP-8 of every STS-1 slot on both planes, picks the clean plane of each slot at
 frame boundaries, and sends four regenerated links to the card's framers. The chip is built in
-IHP SG13G2 with a 140 MHz core clock, nine SRAM macros and about 25,000 placed cells inside a
+IHP SG13G2 with a 140 MHz core clock, nine SRAM macros and about 26,000 placed cells inside a
 pad-limited ring of 73 pads (2,160 um square), with full scan in four staggered shift groups and
 memory BIST.
 
-![Routed chip of release 1.0, with seal ring and fill](runs/img/layout.png)
+![Routed chip of release 1.1, with seal ring and fill](runs/img/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 7256b0d. One `make signoff THREADS=8 RUN_NAME="release 1.0 run"` in a fresh
-clone of that commit, the release 1.0 run (`runs/release_1_0.rst`), rebuilt the chip from the RTL
-to a routed, filled and sealed GDS, wrote the hand-off views (`make handoff`), ran `signoff run`,
-every check of the project's own (`make checks`) and wrote the generated parts of the documents
-(`make docs`). The picture above is that run's GDS. An earlier build at commit b62df75, first named
-release 1.0, is now release candidate 1 (`runs/release_candidate_1.rst`).
+Release 1.1 is commit b1fac06. One `make signoff THREADS=8 RUN_NAME="release 1.1"` in a fresh
+clone of that commit, the release 1.1 run (`runs/release_1_1.rst`), rebuilt the chip from the RTL
+to a routed, filled and sealed GDS, wrote the hand-off views, ran `signoff run`, every check of the
+project's own and `make docs`. The picture above is that run's GDS. It adds two things to release
+1.0, in the constraints and the flow alone (the RTL is frozen):
 
-**The design is not signed off.** Sign-off ended `SIGNOFF OPEN`, with one open item: the routing
+- The scan enable is built after global placement as a buffer tree from its pad (958 buffers, five
+  levels, 1.7 to 2.6 ns to every scan enable pin at the slow corner), where slew repair had left a
+  string some 60 buffers deep, and capture mode times it from its pin to every scan enable pin and
+  through the scan-out muxes to the scan-out pads. The specification derives its timing from the
+  test procedure (Test, scan enable), and the scan flush checks that the tester's sequence keeps it.
+- 280 spare cells in 20 islands beside the units, inputs tied, outputs open, `dont_touch`, for
+  metal-only changes (specification, Floorplan, spare cells). `make check-spares` lists them and
+  the list goes with the hand-off views.
+
+**The design is not signed off.** Sign-off ended `SIGNOFF OPEN` with one open item, the routing
 check's top-layer item, which counts the 61 signal ports, and these are the bond pads that the kit
 draws on TopMetal2. That item is a fault of the command on a padded die (`signoff/pending`), and
-`make check-top-layer` stands in for it and passes. Every other check of sign-off passed, DRC with
-density, LVS, timing in all four modes at three corners and IR among them. `signoff run --release`
-on the same database ended `SIGNOFF FAIL` on that item alone, with the record check passed. The RTL
-is frozen.
+`make check-top-layer` stands in for it and passes. Every other check of sign-off passed.
+`signoff run --release` on the same database gave the result in the Status section below. In the
+release run one check of the project's own, `make report-held-nets`, failed because it counted
+antenna diodes as fanout where sign-off does not; the check was corrected after the run and passes
+on the release database (run record, Own checks).
+
+Release 1.0 (commit 7256b0d, `runs/release_1_0.rst`) is the previous release and still builds at
+its commit.
 
 ## Targets and results
 
-Every figure comes from the release 1.0 run at commit 7256b0d unless the table names another run.
+Every figure comes from the release 1.1 run at commit b1fac06 unless the table names another run.
 The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, `bytes_per_cycle` of the workload | 1.0 | 1.0 | release 1.0 (sign-off bench) |
-| setup, `func` and `bist`, slow corner, extracted | 0 ns | +0.947 ns on the `tx_link1[3]` output (+0.960 `irq`, +0.976 `spi_miso` bounds); +0.982 ns register to register (link 2 SRAM read) | release 1.0 |
-| setup, `shift` and `capture`, slow corner | 0 ns | +7.233 and +15.852 ns | release 1.0 |
-| hold, `func` and `bist`, slow and fast | 0 ns | +0.290 and +0.070 ns | release 1.0 |
-| hold, `shift`, slow and fast | 0 ns | +0.290 and +0.070 ns; tester's output hold +0.179 ns (`irq`, fast) | release 1.0 |
-| hold, `capture`, slow and fast | 0 ns | +0.290 and +0.051 ns; tester's output hold +0.399 ns (fast) | release 1.0 |
-| slew, capacitance, fanout | the kit's limits | met at every corner | release 1.0 (sign-off `electrical`) |
-| held nets (`test_mode`, `scan_en`, BIST and group enables) | the kit's limits | 977 nets within their limits at the three corners | release 1.0 (`make report-held-nets`) |
-| core clock insertion from the pad | 3.5 ns | 2.62 ns (sign-off) | release 1.0 |
-| skew per domain, over the sinks that exchange data | 0.6 ns | core 0.500 ns, rxa 0.371, rxb 0.535, out 0.168; core and `clk_out` leaves together 0.500 ns | release 1.0 (`make report-clocks`) |
-| skew per shift group | 0.6 ns | 0.301, 0.344, 0.301 and 0.262 ns | release 1.0 (`make report-clocks`) |
-| SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.077 to 0.404 ns | release 1.0 (`make report-clocks`) |
-| port skew, clock pin slew | 0.5 ns (1.5 ns in the test modes), 150 ps | 0.130 ns in `func`, 0.242 ns in `capture`; 112 ps | release 1.0 (sign-off `clocks`) |
-| hold buffers | 8% of cell area | 4.83% (1,817 cells) | release 1.0 (`make report-hold`) |
-| static drop, functional workload, per rail | 1.6% at its own power | VDD 0.339% (4.07 mV), VSS 0.308% (3.70 mV) at 93.8 mW (52.3 mW in the pads) | release 1.0 (sign-off `ir`) |
-| static drop at 1.25 times the worse workload (functional) | 2% | VDD 0.424%, VSS 0.385% (scaled, and confirmed by a re-run of the shift IR script) | release 1.0 (`make docs`, IR what-if runs) |
-| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.144% (1.73 mV), VSS 0.135% (1.62 mV) at 18.9 mW in the core | release 1.0 (`make report-shift-ir`) |
-| scan chains | 8, within 5% of the mean | 8 chains of 717 to 742 registers, within 1.8% of the mean; flush passes with 2 captures | release 1.0 (`make scan-flush`) |
-| latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | release 1.0 (`make latency`) |
-| memory BIST on the netlist, links active | all nine SRAMs | pass, fail when inverted, and a silent plane times out | release 1.0 (`make netlist-bist`) |
-| test procedure followed by both netlist benches | every check | 146 checks passed | release 1.0 (`make procedure-check`) |
-| router violations, DRC with fill and density, LVS | 0, clean, clean | 0, clean, clean | release 1.0 |
-| signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or patch above Metal5 outside the pads (172,206 segments) | release 1.0 (`make check-top-layer`) |
-| pad sides and order | as the pad ring table | 73 pads on their sides, in order and at their slot offsets | release 1.0 (`make check-pins`) |
-| gate-level bench, equivalence, crossings, antennas | pass | pass on the final netlist | release 1.0 |
-| mutants | 85% and 70% | 96.7% and 95% (both survivors equivalent) | release 1.0 |
-| coverage | 90% lines and branches | 99.7% and 98.9% | release 1.0 |
-| bench time | 40 s | 20.2 s | release 1.0 (sign-off `rtl_simulation_s`) |
+| throughput, `bytes_per_cycle` of the workload | 1.0 | 1.0 | release 1.1 (sign-off bench) |
+| setup, `func` and `bist`, slow corner, extracted | 0 ns | +0.962 ns register to register (link 2 SRAM read); +0.992 ns on the `tx_link1[3]` output and more on the `irq` and `spi_miso` bounds | release 1.1 |
+| setup, `shift` and `capture`, slow corner | 0 ns | +7.288 and +5.808 ns (capture: `scan_en` through the scan-out mux) | release 1.1 |
+| hold, `func` and `bist`, slow and fast | 0 ns | +0.289 and +0.071 ns | release 1.1 |
+| hold, `shift`, slow and fast | 0 ns | +0.289 and +0.071 ns; tester's output hold +0.158 ns (`spi_miso`, fast) | release 1.1 |
+| hold, `capture`, slow and fast | 0 ns | +0.275 and +0.061 ns; tester's output hold +0.408 ns (fast) | release 1.1 |
+| scan enable in capture, slow and fast | 0 ns; settled before the first strobe at 40 ns | setup +5.808 and +13.968 ns, hold +1.523 and +1.939 ns; scan-out pads settled 19.6 and 11.8 ns after the capture edge | release 1.1 (`make report-scan-enable`, sign-off parasitics) |
+| scan enable tree | five levels for the kit's fanout of 8 | 958 buffers, five levels; insertion 1.713 to 2.590 ns (slow) and 0.692 to 1.010 ns (fast) from the pin | release 1.1 (`make report-scan-enable`) |
+| spare cells | every island of the plan, tied, off chains and clocks | 280 spares in 20 islands, every input tied, every spare and tie `dont_touch` | release 1.1 (`make check-spares`) |
+| slew, capacitance, fanout | the kit's limits | met at every corner | release 1.1 (sign-off `electrical`) |
+| held nets (`test_mode`, `scan_en`, BIST and group enables) | the kit's limits, antenna diodes aside | 1,035 nets within their limits at the three corners | release 1.1 database, check as corrected after the run (`make report-held-nets`) |
+| core clock insertion from the pad | 3.5 ns | 2.67 ns (sign-off) | release 1.1 |
+| skew per domain, over the sinks that exchange data | 0.6 ns | core 0.524 ns, rxa 0.347, rxb 0.525, out 0.172; core and `clk_out` leaves together 0.524 ns | release 1.1 (`make report-clocks`) |
+| skew per shift group | 0.6 ns | 0.274, 0.339, 0.293 and 0.254 ns | release 1.1 (`make report-clocks`) |
+| SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.062 to 0.439 ns | release 1.1 (`make report-clocks`) |
+| port skew, clock pin slew | 0.5 ns (1.5 ns in the test modes), 150 ps | 0.132 ns in `func`, 0.271 ns in `capture`; 104 ps | release 1.1 (sign-off `clocks`) |
+| hold buffers | 8% of cell area | 4.77% (1,822 cells) | release 1.1 (`make report-hold`) |
+| static drop, functional workload, per rail | 1.6% at its own power | VDD 0.342% (4.11 mV), VSS 0.304% (3.65 mV) at 93.9 mW (52.3 mW in the pads) | release 1.1 (sign-off `ir`) |
+| static drop at 1.25 times the worse workload (functional) | 2% | VDD 0.428%, VSS 0.380% (scaled, and confirmed by a re-run of the shift IR script) | release 1.1 (`make docs`, IR what-if runs) |
+| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.145% (1.74 mV), VSS 0.135% (1.62 mV) at 18.9 mW in the core | release 1.1 (`make report-shift-ir`) |
+| scan chains | 8, within 5% of the mean | 8 chains of 717 to 742 registers, within 1.8% of the mean; flush passes with 2 captures and every `scan_en` change inside the capture timing | release 1.1 (`make scan-flush`) |
+| latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | release 1.1 (`make latency`) |
+| memory BIST on the netlist, links active | all nine SRAMs | pass, fail when inverted, and a silent plane times out | release 1.1 (`make netlist-bist`) |
+| test procedure followed by both netlist benches | every check | 146 checks passed | release 1.1 (`make procedure-check`) |
+| router violations, DRC with fill and density, LVS | 0, clean, clean | 0, clean, clean | release 1.1 |
+| signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or patch above Metal5 outside the pads (175,166 segments) | release 1.1 (`make check-top-layer`) |
+| pad sides and order | as the pad ring table | 73 pads on their sides, in order and at their slot offsets | release 1.1 (`make check-pins`) |
+| gate-level bench, equivalence, crossings, antennas | pass | pass on the final netlist, spares included | release 1.1 |
+| mutants | 85% and 70% | 96.7% and 95% (both survivors equivalent) | release 1.1 |
+| coverage | 90% lines and branches | 99.7% and 98.9% | release 1.1 |
+| bench time | 40 s | 20.7 s | release 1.1 (sign-off `rtl_simulation_s`) |
 
 ## Repository
 
@@ -89,9 +104,11 @@ SG13G2 kit in `$PDK_ROOT`. No file of the kit is copied into the repository.
 | `make test` | the CI test: lock, design, bench, coverage and mutants checks of `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow by stage into `build/flow/` |
 | `make flow` | synthesis to the final GDS with seal ring and fill |
-| `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pin list and scan chains into `build/flow/handoff/`, each read back by `make handoff-check`, with a manifest of checksums |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pin list, scan chains and spare list into `build/flow/handoff/`, each read back by `make handoff-check`, with a manifest of checksums |
 | `make checks` | the project's own checks on the latest database |
 | `make check-top-layer` | signal and clock wiring above Metal5 on the routed database (`ODB=...`) |
+| `make check-spares` | the spare cells of the final database by island and kind, held to the spare plan (`ODB=...`, `SPARE_LIST=...`) |
+| `make report-scan-enable` | the scan enable tree, its insertion and spread, the slack of its paths and the scan-out pads' settling time in capture mode at the slow and fast corners |
 | `make pin-list` | the pin list of the final database into `PIN_LIST` (default `build/flow/handoff/conduit_dps.pins.csv`) |
 | `make check-pins` | the pin list against the pad ring table |
 | `make pinout-doc PINOUT_RUN=...` | the pinout document from the pin list, naming the run and commit of the database |
@@ -121,17 +138,12 @@ Every pad's side, slot offset, function and test function stand once, in `flow/p
 pad script places the ring from it, `make pin-list` takes the functions from it, and
 `make check-pins` holds the pin list of the database to it.
 
-The release 1.0 run, `make signoff THREADS=8` in a fresh clone, took 127 minutes on a machine of 15
-cores that ran other jobs of 4 to 8 threads beside it for its first half hour: 83 minutes for
-`make flow`, 1.5 minutes for `make handoff`, 30 minutes for `signoff run`, 9 minutes for
-`make checks` and 3 minutes for `make docs`. `make docs` writes the procedure figures, the pinout
-and the IR reports' tables and maps into `doc/` with the run's name (`RUN_NAME`) and commit; a
-release's record commits them. In the release 1.0 run the documents' step named the commit
-7256b0d-dirty, since the run had already written its record into the work tree; the committed
-documents were written again from the same build by the same generators with the commit 7256b0d
-(`runs/release_1_0.rst`). The Makefile now takes the commit once when `make` starts, and
-`RUN_NAME` now names the run without the word run (`RUN_NAME="release 1.0"`), which the IR
-report's generator adds itself.
+The release 1.1 run, `make signoff THREADS=8` in a fresh clone, took 142 minutes on a machine of 15
+cores that ran a trial's routing stages and sign-off of 7 to 8 threads beside it for its first 70
+minutes: 87 minutes for `make flow`, 1.5 minutes for `make handoff`, 41 minutes for `signoff run`,
+10 minutes for `make checks` and 3 minutes for `make docs`. `make docs` writes the procedure
+figures, the pinout and the IR reports' tables and maps into `doc/` with the run's name
+(`RUN_NAME`) and commit, and a release's record commits them; in this run they named b1fac06.
 
 ## RTL freeze
 
@@ -141,30 +153,37 @@ The RTL was frozen after the reset synchronizer fix found by the scan flush
 
 ## Status
 
-Release 1.0 is not signed off: the one open item of sign-off is the top-layer item of its routing
+Release 1.1 is not signed off: the one open item of sign-off is the top-layer item of its routing
 check, a fault of the command on a padded die, and it stands in `signoff/pending` with its reason.
-Every check of the project's own passed on the release 1.0 database. The bench has no open item
-(`tb/pending` is absent).
+RELEASE_RESULT Every check of the project's own passed on the release 1.1 database, the held-nets
+check only after the correction described above. The bench has no open item (`tb/pending` is
+absent).
 
 The nine bench runs take 85.8 billion instructions in sign-off's build, against 160.8 billion for
-the bench of the second pass, and 20.2 s of CPU in the release 1.0 run against the 40 s budget in
+the bench of the second pass, and 20.7 s of CPU in the release 1.1 run against the 40 s budget in
 `design.json` (run record *Bench time*). Both surviving mutants are equivalent, as the design
 review argues under *Surviving mutants*.
 
-Known weaknesses of release 1.0, each written down in its run record:
+Known weaknesses of release 1.1, each written down in its run record:
 
-- Hold in `capture` at the fast corner is +0.051 ns, just over the 0.05 ns that the ECO stage
-  keeps on register pins. The placement estimate at the tree misjudges these cross-domain paths by
-  up to 0.14 ns either way, so the last step rests on the ECO's extracted figures
-  (`runs/closure.rst`).
-- The release 1.0 run is the first in which the ECO stage changed the routed database (two delay
-  cells). Its router reworked five untouched nets, three of them clock trunk nets, which the stage
-  routed again and checked; sign-off then found every net extracted whole and no violation
-  (`runs/release_1_0.rst`).
-- The worst register-to-register setup path in `func` at the slow corner lost 52 ps against
-  release candidate 1 (+0.982 ns against +1.034 ns), from a different placement of the same logic
-  (`runs/closure.rst`).
-- The `scan_en` net is buffered as a string of small buffers, about 5.5 ns from the pad at the fast
-  corner, so the scan-out mux settles 36.1 ns after the capture edge at the slow corner, 3.9 ns
-  before the tester's first strobe. That path is timed in neither test mode and is reported in the
-  test procedure (Capture).
+- Four figures of release 1.0 were not kept, all from the clock tree and placement of the new
+  build and all well inside their limits: register-to-register setup in `func` at the slow corner
+  +0.962 ns (+0.982, the link 2 SRAM clock 18 ps later), the tester's output hold in shift +0.158 ns
+  (+0.179, now on `spi_miso`), core skew 0.524 ns (0.500) and sign-off's insertion 2.67 ns (2.62).
+  No step of the flow holds a figure to the previous release's value (`runs/release_1_1.rst`).
+- The held-nets check counted antenna diodes as fanout and failed in the release run on two nets
+  whose logic fanout is 8 and 5; it was corrected after the run to sign-off's rule, so the release
+  commit's own version of the check fails on its database (`runs/release_1_1.rst`).
+- Capture mode times the scan-out path against a strobe 30 ns after the edge, 10 ns earlier than
+  the tester's first strobe at 40 ns, so the path holds 5.8 ns of slack at the slow corner on the
+  stricter figure. The long wire from the pad to the shift-select gate got one repair buffer, the
+  959th buffer of the enable's network.
+- The spare islands follow the median of their units' registers. The aligner's per-link logic and
+  the formatter's output registers still reach a few hundred um from their nearest island, and no
+  check measures that distance (design review R21).
+- The ECO stage changed the routed database again (four delay cells) and reworked the three clock
+  trunk nets besides them, which it routed again and checked; sign-off found every net extracted
+  whole and no violation.
+- Hold in `capture` at the fast corner is +0.061 ns, near the 0.05 ns that the ECO stage keeps on
+  register pins. The placement estimate at the tree misjudges these cross-domain paths by up to
+  0.14 ns either way, so the last step rests on the ECO's extracted figures (`runs/closure.rst`).
