@@ -200,8 +200,18 @@ Release bars
 ------------
 
 ``signoff run signoff/conduit_dps.toml --release --out build/signoff/release -j 8`` on the same
-database, started once the release run had written its figures, gave the result recorded in the
-README's status section.
+database, started once the release run had written its figures to ``runs/signoff.csv``, took 21
+minutes with the clean-clone CI run beside it for 11 of them, and said::
+
+    FAIL  routing      4 of 5 items passed, 518 s
+            fail top_layer: 61 nets above Metal5: clk_core on TopMetal2 at 360.000 105.000 um, ...
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL conduit_dps (not signed off): 30 passed; failed: routing; not applicable: frozen,
+      rebuilt, levels
+
+With ``--release`` nothing may stay open, so the top-layer item, which ``signoff/pending`` lists as
+a fault of the command, fails. Every other check passed. Release 1.1 is therefore not signed off,
+and the top-layer item is the only reason.
 
 Own checks
 ----------

@@ -31,7 +31,8 @@ project's own and `make docs`. The picture above is that run's GDS. It adds two 
 check's top-layer item, which counts the 61 signal ports, and these are the bond pads that the kit
 draws on TopMetal2. That item is a fault of the command on a padded die (`signoff/pending`), and
 `make check-top-layer` stands in for it and passes. Every other check of sign-off passed.
-`signoff run --release` on the same database gave the result in the Status section below. In the
+`signoff run --release` on the same database ended `SIGNOFF FAIL` on that item alone, with the
+record check passed. In the
 release run one check of the project's own, `make report-held-nets`, failed because it counted
 antenna diodes as fanout where sign-off does not; the check was corrected after the run and passes
 on the release database (run record, Own checks).
@@ -155,9 +156,10 @@ The RTL was frozen after the reset synchronizer fix found by the scan flush
 
 Release 1.1 is not signed off: the one open item of sign-off is the top-layer item of its routing
 check, a fault of the command on a padded die, and it stands in `signoff/pending` with its reason.
-RELEASE_RESULT Every check of the project's own passed on the release 1.1 database, the held-nets
-check only after the correction described above. The bench has no open item (`tb/pending` is
-absent).
+With `--release`, which lets no item stay open, sign-off ended `SIGNOFF FAIL` on that item alone
+(30 passed, the record check among them). Every check of the project's own passed on the release
+1.1 database, the held-nets check only after the correction described above. The bench has no open
+item (`tb/pending` is absent).
 
 The nine bench runs take 85.8 billion instructions in sign-off's build, against 160.8 billion for
 the bench of the second pass, and 20.7 s of CPU in the release 1.1 run against the 40 s budget in
