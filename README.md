@@ -32,13 +32,13 @@ check's top-layer item, which counts the 61 signal ports, and these are the bond
 draws on TopMetal2. That item is a fault of the command on a padded die (`signoff/pending`), and
 `make check-top-layer` stands in for it and passes. Every other check of sign-off passed.
 `signoff run --release` on the same database ended `SIGNOFF FAIL` on that item alone, with the
-record check passed. In the
-release run one check of the project's own, `make report-held-nets`, failed because it counted
-antenna diodes as fanout where sign-off does not; the check was corrected after the run and passes
-on the release database (run record, Own checks).
+record check passed. In the release run one check of the project's own, `make report-held-nets`,
+failed because it counted antenna diodes as fanout where sign-off does not; the check was corrected
+after the run and passes on the release database (run record, Own checks).
 
-Release 1.0 (commit 7256b0d, `runs/release_1_0.rst`) is the previous release and still builds at
-its commit.
+Release 1.0 (commit 7256b0d, `runs/release_1_0.rst`) is the previous release. Its commit is
+unchanged, and its record gives the `make signoff` run that built it; it was not rebuilt for this
+release.
 
 ## Targets and results
 
