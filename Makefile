@@ -95,35 +95,71 @@ route: cts
 	$(ORFS) route
 	$(MAKE) --no-print-directory $(ECO_HOLD)
 
-# Hold in the test modes once more on the routed database, with extracted parasitics, one session
-# for each mode at the fast corner. Ports and register pins short of their margins get delay cells
-# in front of them by an ECO with incremental routing, and the scans run again for the record.
+# The ECO stage on the routed database, with extracted parasitics, in two rounds of incremental
+# routing. First the clock trim: the SRAM read-clock leads and the output clock tree's leaf buffers,
+# measured at the slow corner in functional mode.
+# Then hold in the test modes at the fast corner, one session for each mode, on the trimmed
+# database: ports and register pins short of their margins get cells in front of them. The scans
+# run again on the result for the record.
 ECO_HOLD = $(BUILD)/objects/eco_hold.done
-ECO_HOLD_MARGIN = 0.1
+# Outputs: 0.18 ns keeps the tester's output hold of release 1.0 (0.1786 ns at irq); outputs short
+# by up to ECO_SMALL_LIMIT get ECO_SMALL_CELL at the head of their chain, as many as their
+# functional setup at the slow corner allows above ECO_SETUP_FLOOR (release 1.0's pin-bound setup,
+# +0.947 ns), and the rest whole delay cells at the pad
+ECO_HOLD_MARGIN = 0.18
+ECO_SMALL_LIMIT = 0.05
+ECO_SMALL_CELL = sg13g2_buf_1
+ECO_SETUP_FLOOR = 0.95
+# SRAM read-clock lead on the routed database at the slow corner: the floor keeps the SRAM read
+# setup of release 1.0 (lead 0.187 ns at +0.982 ns), the ceiling its core skew (0.401 at 0.500)
+ECO_SRAM_LEAD_MIN = 0.19
+ECO_SRAM_LEAD_MAX = 0.40
+# The output clock tree's leaf buffers, each of which drives one register beside it
+ECO_OUT_LEAF_CELL = sg13g2_buf_2
+ECO_CLOCK = $(BUILD)/objects/eco_clock_$(1).list
+ECO_SETUP = $(BUILD)/objects/eco_setup_$(1).tsv
 # Register pins in the test modes, on the same extraction, which matched sign-off's slack
 ECO_INTERNAL_MARGIN = 0.05
 ECO_MODES = shift capture
 ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 eco_pins = $(BUILD)/objects/eco_hold_$(1)_$(2).pins
+ECO_CLOCK_ENV = CORNERS=slow ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=1.12 \
+  ECO_SRAM_LEAD_MIN=$(ECO_SRAM_LEAD_MIN) ECO_SRAM_LEAD_MAX=$(ECO_SRAM_LEAD_MAX) ECO_OUT_LEAF_CELL=$(ECO_OUT_LEAF_CELL)
+ECO_HOLD_ENV = CORNERS=fast ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SMALL_LIMIT=$(ECO_SMALL_LIMIT) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_INTERNAL_MARGIN=$(ECO_INTERNAL_MARGIN)
+ECO_SETUP_ENV = CORNERS=slow TEST_MODE=func ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=1.12
 
 $(ECO_HOLD): $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold_scan.tcl flow/scripts/eco_hold_apply.tcl \
-  flow/sdc/shift.sdc flow/sdc/capture.sdc
+  flow/scripts/eco_clock_scan.tcl flow/sdc/shift.sdc flow/sdc/capture.sdc flow/sdc/func.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_scan.tcl $(ECO_CLOCK_ENV) \
+	  ECO_INPUT=5_3_fillcell.odb ECO_CLOCK=$(call ECO_CLOCK,before) RUN_LOG_NAME_STEM=5_4_eco_clock_scan > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_apply.tcl CORNERS=fast ECO_RCX_RULES=$(ECO_RCX_RULES) \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_clock.odb ECO_SMALL_CELL=$(ECO_SMALL_CELL) \
+	  ECO_PINS=$(call ECO_CLOCK,before) RUN_LOG_NAME_STEM=5_4_eco_clock_apply > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl $(ECO_SETUP_ENV) ECO_INPUT=5_4_eco_clock.odb \
+	  ECO_PINS=$(call eco_pins,before,func) ECO_SETUP=$(call ECO_SETUP,before) \
+	  RUN_LOG_NAME_STEM=5_5_eco_scan_func > /dev/null
 	for mode in $(ECO_MODES); do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=fast TEST_MODE=$$mode ECO_INPUT=5_3_fillcell.odb \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INTERNAL_MARGIN=$(ECO_INTERNAL_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_PINS=$(call eco_pins,before,$$mode) \
-	    RUN_LOG_NAME_STEM=5_4_eco_scan_$$mode > /dev/null || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl $(ECO_HOLD_ENV) TEST_MODE=$$mode \
+	    ECO_INPUT=5_4_eco_clock.odb ECO_PINS=$(call eco_pins,before,$$mode) ECO_SETUP=$(call ECO_SETUP,before) \
+	    RUN_LOG_NAME_STEM=5_5_eco_scan_$$mode > /dev/null || exit 1; \
 	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_apply.tcl CORNERS=fast ECO_RCX_RULES=$(ECO_RCX_RULES) \
-	  ECO_PINS="$(foreach mode,$(ECO_MODES),$(call eco_pins,before,$(mode)))" RUN_LOG_NAME_STEM=5_5_eco_apply > /dev/null
+	  ECO_INPUT=5_4_eco_clock.odb ECO_OUTPUT=5_route.odb ECO_SMALL_CELL=$(ECO_SMALL_CELL) \
+	  ECO_PINS="$(foreach mode,$(ECO_MODES),$(call eco_pins,before,$(mode)))" \
+	  RUN_LOG_NAME_STEM=5_5_eco_apply > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl $(ECO_SETUP_ENV) ECO_INPUT=5_route.odb \
+	  ECO_PINS=$(call eco_pins,after,func) ECO_SETUP=$(call ECO_SETUP,after) \
+	  RUN_LOG_NAME_STEM=5_6_eco_check_func > /dev/null
 	for mode in $(ECO_MODES); do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=fast TEST_MODE=$$mode ECO_INPUT=5_route.odb \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INTERNAL_MARGIN=$(ECO_INTERNAL_MARGIN) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_PINS=$(call eco_pins,after,$$mode) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl $(ECO_HOLD_ENV) TEST_MODE=$$mode \
+	    ECO_INPUT=5_route.odb ECO_PINS=$(call eco_pins,after,$$mode) ECO_SETUP=$(call ECO_SETUP,after) \
 	    RUN_LOG_NAME_STEM=5_6_eco_check_$$mode > /dev/null || exit 1; \
 	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_scan.tcl CORNERS=slow TEST_MODE=func ECO_INPUT=5_route.odb \
-	  ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=1.12 ECO_PINS=$(call eco_pins,after,func) \
-	  RUN_LOG_NAME_STEM=5_6_eco_check_func > /dev/null
-	grep -h "FLW-099[1-6]\|FLW-098[4-8]" $(BUILD)/logs/5_4_eco_scan_*.log $(BUILD)/logs/5_5_eco_apply.log $(BUILD)/logs/5_6_eco_check_*.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_scan.tcl $(ECO_CLOCK_ENV) \
+	  ECO_INPUT=5_route.odb ECO_CLOCK=$(call ECO_CLOCK,after) RUN_LOG_NAME_STEM=5_6_eco_clock_check > /dev/null
+	grep -h "FLW-099[1-6]\|FLW-098[4-8]\|FLW-103[0-9]" $(BUILD)/logs/5_4_eco_clock_*.log \
+	  $(BUILD)/logs/5_5_eco_*.log $(BUILD)/logs/5_6_eco_check_*.log $(BUILD)/logs/5_6_eco_clock_check.log
 	touch $@
 
 # The kit's seal ring goes in with the GDS merge. Activ and GatPoly fill in tiles go outside every

@@ -491,7 +491,11 @@ bound on these two pins is therefore two core cycles (14.28 ns), which leaves ro
 and keeps MISO within the 3 to 7 core cycles after a rising SCLK edge that the interface states.
 The flow keeps 0.15 ns over the tester's hold on the placement estimate and marks the chains
 dont_touch, and an ECO on the routed database adds cells where the extracted figure is short of
-0.1 ns.
+0.18 ns: a whole delay cell at the pad (about 0.24 ns at the fast corner), or, where the output is
+short by 0.05 ns or less, small buffers (``sg13g2_buf_1``) in front of the first cell of its chain,
+each about 0.02 ns at the fast corner and 0.06 ns of functional setup at the slow one, and only as
+many as keep that setup above 0.95 ns. The links take whole cells only, since ``tx_clk`` follows
+them.
 
 Hold between registers in the test modes. A path that crosses between functional clock domains (a
 scan path from one domain's register into another's, or a pointer into its synchronizer) has no
@@ -573,10 +577,28 @@ The clock report measures the lead at the slow corner without derate, for every 
 takes an SRAM's read data, and fails outside -0.56 to 1.68 ns. At the fast corner the tree is about
 twice as fast and the lead shrinks with it, so holding the slow-corner figure to the hold bound
 errs on the safe side. The tree aims at a lead of 0.3 ns, because a lead also gives hold time at the
-SRAM input pins (about 0.6 ns needed at the port B address at the slow corner). Since the SRAM clock
-pins and their registers are sinks of the same domain, the 0.6 ns skew limit already keeps the lead
-between -0.6 and 0.6 ns. Of the two bounds only the setup bound comes near that, and the hold bound
-leaves more than 1 ns of room.
+SRAM input pins (about 0.6 ns needed at the port B address at the slow corner). Since the SRAM
+clock pins and their registers are sinks of the same domain, the 0.6 ns skew limit already keeps
+the lead between -0.6 and 0.6 ns. Of the two bounds only the setup bound comes near that, and the
+hold bound leaves more than 1 ns of room.
+
+Clock trim on the routed database. The tree step balances on the placement estimate, and the
+routed database of release 1.1 came out unlike it in two places that set figures: the SRAM
+read-clock leads lay between 0.15 and 0.44 ns, and the output clock tree's leaf-buffered registers
+ended about 0.15 ns after the others. The ECO on the routed database therefore measures both at
+the slow corner on extracted parasitics, before it scans for hold, and trims them:
+
+* Each SRAM read-clock lead is brought within 0.19 to 0.40 ns: below, the delay cell next to the
+  clock gate leaves the SRAM's chain, and above, one more goes in front of the chain, where the
+  predicted lead lands inside the window. The floor is the lead at which release 1.0 had its SRAM
+  read setup (+0.982 ns at 0.187 ns of lead), the ceiling the one at which it had its core skew
+  (0.500 ns at 0.401 ns).
+* The output clock tree's leaf buffers, each of which drives one nibble register beside it, become
+  the smallest clock buffer (``sg13g2_buf_2``), which loads the long upper net half as much as the
+  tree step's ``sg13g2_buf_4``.
+
+The hold scans of the test modes then run on the trimmed database, so that the outputs and register
+pins that the trim moved get their cells in the same stage.
 
 Test
 ====

@@ -24,15 +24,37 @@ exec sed -i "s/^\\*C_UNIT 1 PF/*C_UNIT $::env(ECO_CAP_SCALE) PF/" $spef
 read_spef $spef
 
 # In functional mode at the slow corner the scan only reports the setup slack that the chains
-# leave at the output bounds and against tx_clk
+# leave at the output bounds and against tx_clk, and writes it for every output where ECO_SETUP
+# names a table
 if {$::env(TEST_MODE) eq "func"} {
+  set table [expr {[info exists ::env(ECO_SETUP)] ? [open $::env(ECO_SETUP) w] : ""}]
   foreach path [find_timing_paths -path_delay max -to [all_outputs] -endpoint_path_count 1 \
-      -group_path_count 100 -slack_max 1.0] {
-    utl::info FLW 996 [format "%s: setup slack %.3f ns in func at %s" \
-      [get_full_name [get_property $path endpoint]] [get_property $path slack] $::env(CORNERS)]
+      -group_path_count 100] {
+    set port [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {$table ne ""} {
+      puts $table "$port [format %.4f $slack]"
+    }
+    if {$slack < 1.0} {
+      utl::info FLW 996 [format "%s: setup slack %.3f ns in func at %s" $port $slack $::env(CORNERS)]
+    }
+  }
+  if {$table ne ""} {
+    close $table
   }
   exit
 }
+
+# Functional setup of each output at the slow corner, from the func scan of the same database
+set output_setup [dict create]
+set file [open $::env(ECO_SETUP)]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+    utl::error FLW 1038 "Unparsed line in $::env(ECO_SETUP): $line"
+  }
+  dict set output_setup {*}$line
+}
+close $file
 
 # A delay cell adds about 0.24 ns at the fast corner in front of a pad; 0.22 keeps the count on the
 # safe side. In front of a register the smallest delay cell adds about 0.09 ns; 0.08 is counted.
@@ -47,7 +69,29 @@ foreach path [find_timing_paths -path_delay min -to [all_outputs] -slack_max $ma
   set port [get_full_name [get_property $path endpoint]]
   set slack [get_property $path slack]
   set cells [expr {int(ceil(($margin - $slack) / $cell_delay))}]
-  puts $report "output $port $cells [format %.3f $slack]"
+  set kind output
+  # Short by less than a delay cell's step: small buffers at the head of the chain, each counted at
+  # 0.02 ns. Each costs about 0.06 ns of the output's functional setup at the slow corner (0.065
+  # counted), not 0.5 as a delay cell does, and the setup stays above ECO_SETUP_FLOOR: an output
+  # gets no more buffers than that allows. The links stay with whole cells, since tx_clk follows
+  # them.
+  if {$margin - $slack <= $::env(ECO_SMALL_LIMIT) && ![string match tx_* $port]} {
+    set kind output_small
+    set cells [expr {int(ceil(($margin - $slack) / 0.02))}]
+    if {![dict exists $output_setup $port]} {
+      utl::error FLW 1038 "$port has no functional setup slack in $::env(ECO_SETUP)."
+    }
+    set setup [dict get $output_setup $port]
+    set allowed [expr {max(0, int(floor(($setup - $::env(ECO_SETUP_FLOOR)) / 0.065)))}]
+    if {$allowed < $cells} {
+      utl::warn FLW 1039 [format "%s: %d small buffers wanted for hold, %d allowed by its setup slack %.3f ns" \
+        $port $cells $allowed $setup]
+      set cells $allowed
+    }
+  }
+  if {$cells > 0} {
+    puts $report "$kind $port $cells [format %.3f $slack]"
+  }
   utl::info FLW 990 [format "%s: hold slack %.3f ns in %s, %d delay cells" $port $slack $::env(TEST_MODE) $cells]
   incr short
 }
