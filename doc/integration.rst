@@ -334,10 +334,9 @@ die inside the seal ring on every metal layer up to TopMetal2.
 Open items
 ==========
 
-Release 1.1 (commit b1fac06) is not signed off. Its release run ended ``SIGNOFF OPEN`` with one
+Release 1.1 (commit e5bd28c) is not signed off. Its release run ended ``SIGNOFF OPEN`` with one
 item open, which ``signoff/pending`` lists as a fault of the sign-off command, and the project's
-own checks all passed on that database, the held-nets check once it no longer counted antenna
-diodes as fanout.
+own checks all passed on that database.
 
 .. list-table:: Open items of release 1.1
    :header-rows: 1

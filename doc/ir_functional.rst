@@ -9,7 +9,7 @@ straps (specification, Power). This report gives the static drop of both core ra
 functional peak, fed from the bond pads of those eight pads. The shift workload has a report of
 its own, and the two share the figures at 1.25 times the worse workload.
 
-The figures come from the release 1.1 run of ``make signoff`` at commit b1fac06. The functional power
+The figures come from the release 1.1 run of ``make signoff`` at commit e5bd28c. The functional power
 and the drop at the workload's own power are the sign-off command's, from its ``power`` and ``ir``
 checks. The what-ifs that the command does not run (1.25 times the power, and a pad left
 unbonded) come from the project's own script, ``flow/scripts/report_shift_ir.tcl``, on the same

@@ -245,7 +245,7 @@ belongs to a group, so the tester program repeats after four patterns.
 
 The scan-out mux follows ``scan_en``, and capture mode times that path from the pin like any
 tester input (input delay 2.5 to 10 ns, pads valid 30 ns after the edge), which is 10 ns stricter
-than the first strobe at 40 ns. In the routed database of the release 1.1 run (commit b1fac06), with
+than the first strobe at 40 ns. In the routed database of the release 1.1 run (commit e5bd28c), with
 the sign-off parasitics, the scan-out pads have settled 19.6 ns after the capture edge at the slow
 corner when ``scan_en`` rises 6.25 ns after it, 20.4 ns before the first strobe, and 11.8 ns after it
 at the fast corner. The enable reaches every scan enable pin through its buffer tree 1.7 to 2.6 ns

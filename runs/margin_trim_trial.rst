@@ -1,7 +1,7 @@
 Margin trim trial
 =================
 
-The first release 1.1 run (commit b1fac06, ``runs/release_1_1.rst``) kept most margins of release
+The first release 1.1 run (commit b1fac06, ``runs/release_1_1_first_run.rst``) kept most margins of release
 1.0 but not all. These trials looked for the cause of each figure that moved and tried fixes on a
 copy of that run's routed and filled database (``5_3_fillcell.odb``), so that every change was
 judged on the same routing: the ECO stage with the trial scripts, the finish step, then

@@ -31,6 +31,7 @@ release candidate 1 (make signoff THREADS=8 at b62df75),GDS sign-off and own che
 release 1.0 (make signoff THREADS=8 at 7256b0d),GDS sign-off own checks and documents,0.947,0.000,0.051 (capture),0,0,609958,release_1_0.rst
 scan enable and spares trial 1 (stages 3_3 onward at f76525a on release 1.0's placed pads; 8 threads),GDS and sign-off,0.910,0.000,0.069 (all modes),0,0,617961,scan_enable_and_spares_trial.rst
 scan enable and spares trial 2 (stages 3_3 to 5_1 with the scripts of 34ae797; 8 threads),global route,,,,0,,,scan_enable_and_spares_trial.rst
-release 1.1 (make signoff THREADS=8 at b1fac06),GDS sign-off own checks and documents,0.962,0.000,0.061 (capture),0,0,619810,release_1_1.rst
+release 1.1 first run (make signoff THREADS=8 at b1fac06),GDS sign-off own checks and documents,0.962,0.000,0.061 (capture),0,0,619810,release_1_1_first_run.rst
 margin trim trial 1 (ECO stage with clock trim on a copy of the b1fac06 filled database; 8 threads),sign-off parasitics slack clocks and electrical,0.992,0.000,0.061 (capture),,,,margin_trim_trial.rst
 margin trim trial 2 (group 1 root sg13g2_buf_16 on trial 1's database; rejected),sign-off parasitics slack clocks and electrical,,,,,,,margin_trim_trial.rst
+release 1.1 (make signoff THREADS=8 at e5bd28c),GDS sign-off own checks and documents,0.992,0.000,0.061 (capture),0,0,619788,release_1_1.rst

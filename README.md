@@ -12,13 +12,13 @@ memory BIST.
 
 ## Release 1.1
 
-Release 1.1 is commit b1fac06. One `make signoff THREADS=8 RUN_NAME="release 1.1"` in a fresh
+Release 1.1 is commit e5bd28c. One `make signoff THREADS=8 RUN_NAME="release 1.1"` in a fresh
 clone of that commit, the release 1.1 run (`runs/release_1_1.rst`), rebuilt the chip from the RTL
 to a routed, filled and sealed GDS, wrote the hand-off views, ran `signoff run`, every check of the
 project's own and `make docs`. The picture above is that run's GDS. It adds two things to release
 1.0, in the constraints and the flow alone (the RTL is frozen):
 
-- The scan enable is built after global placement as a buffer tree from its pad (958 buffers, five
+- The scan enable is built after global placement as a buffer tree from its pad (959 buffers, five
   levels, 1.7 to 2.6 ns to every scan enable pin at the slow corner), where slew repair had left a
   string some 60 buffers deep, and capture mode times it from its pin to every scan enable pin and
   through the scan-out muxes to the scan-out pads. The specification derives its timing from the
@@ -26,15 +26,22 @@ project's own and `make docs`. The picture above is that run's GDS. It adds two 
 - 280 spare cells in 20 islands beside the units, inputs tied, outputs open, `dont_touch`, for
   metal-only changes (specification, Floorplan, spare cells). `make check-spares` lists them and
   the list goes with the hand-off views.
+- The ECO stage on the routed database first trims the clock: it brings each SRAM read-clock lead
+  within 0.19 to 0.40 ns and makes the output clock tree's leaf buffers the smallest clock buffer,
+  and then scans hold on the trimmed database, with 0.18 ns kept on the tester's output hold where
+  functional setup allows (specification, Clocks, clock trim on the routed database). This keeps
+  every margin of release 1.0 but two, which the known weaknesses give.
 
 **The design is not signed off.** Sign-off ended `SIGNOFF OPEN` with one open item, the routing
 check's top-layer item, which counts the 61 signal ports, and these are the bond pads that the kit
 draws on TopMetal2. That item is a fault of the command on a padded die (`signoff/pending`), and
 `make check-top-layer` stands in for it and passes. Every other check of sign-off passed.
 `signoff run --release` on the same database ended `SIGNOFF FAIL` on that item alone, with the
-record check passed. In the release run one check of the project's own, `make report-held-nets`,
-failed because it counted antenna diodes as fanout where sign-off does not; the check was corrected
-after the run and passes on the release database (run record, Own checks).
+record check passed. Every check of the project's own passed in the release run.
+
+The first release 1.1 run, at commit b1fac06 (`runs/release_1_1_first_run.rst`), did not keep four
+margins of release 1.0; the clock trim above was judged on its database
+(`runs/margin_trim_trial.rst`) before this run.
 
 Release 1.0 (commit 7256b0d, `runs/release_1_0.rst`) is the previous release. Its commit is
 unchanged, and its record gives the `make signoff` run that built it; it was not rebuilt for this
@@ -42,28 +49,28 @@ release.
 
 ## Targets and results
 
-Every figure comes from the release 1.1 run at commit b1fac06 unless the table names another run.
+Every figure comes from the release 1.1 run at commit e5bd28c unless the table names another run.
 The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, `bytes_per_cycle` of the workload | 1.0 | 1.0 | release 1.1 (sign-off bench) |
-| setup, `func` and `bist`, slow corner, extracted | 0 ns | +0.962 ns register to register (link 2 SRAM read); +0.992 ns on the `tx_link1[3]` output and more on the `irq` and `spi_miso` bounds | release 1.1 |
+| setup, `func` and `bist`, slow corner, extracted | 0 ns | +1.010 ns register to register (link 4 SRAM read); +0.992 ns on the `tx_link1[3]` output and more on the `irq` and `spi_miso` bounds | release 1.1 |
 | setup, `shift` and `capture`, slow corner | 0 ns | +7.288 and +5.808 ns (capture: `scan_en` through the scan-out mux) | release 1.1 |
 | hold, `func` and `bist`, slow and fast | 0 ns | +0.289 and +0.071 ns | release 1.1 |
-| hold, `shift`, slow and fast | 0 ns | +0.289 and +0.071 ns; tester's output hold +0.158 ns (`spi_miso`, fast) | release 1.1 |
-| hold, `capture`, slow and fast | 0 ns | +0.275 and +0.061 ns; tester's output hold +0.408 ns (fast) | release 1.1 |
+| hold, `shift`, slow and fast | 0 ns | +0.289 and +0.071 ns; tester's output hold +0.178 ns (`irq`, fast) | release 1.1 |
+| hold, `capture`, slow and fast | 0 ns | +0.276 and +0.061 ns; tester's output hold +0.406 ns (fast) | release 1.1 |
 | scan enable in capture, slow and fast | 0 ns; settled before the first strobe at 40 ns | setup +5.808 and +13.968 ns, hold +1.523 and +1.939 ns; scan-out pads settled 19.6 and 11.8 ns after the capture edge | release 1.1 (`make report-scan-enable`, sign-off parasitics) |
-| scan enable tree | five levels for the kit's fanout of 8 | 958 buffers, five levels; insertion 1.713 to 2.590 ns (slow) and 0.692 to 1.010 ns (fast) from the pin | release 1.1 (`make report-scan-enable`) |
+| scan enable tree | five levels for the kit's fanout of 8 | 959 buffers, five levels; insertion 1.713 to 2.590 ns (slow) and 0.692 to 1.010 ns (fast) from the pin | release 1.1 (`make report-scan-enable`) |
 | spare cells | every island of the plan, tied, off chains and clocks | 280 spares in 20 islands, every input tied, every spare and tie `dont_touch` | release 1.1 (`make check-spares`) |
 | slew, capacitance, fanout | the kit's limits | met at every corner | release 1.1 (sign-off `electrical`) |
-| held nets (`test_mode`, `scan_en`, BIST and group enables) | the kit's limits, antenna diodes aside | 1,035 nets within their limits at the three corners | release 1.1 database, check as corrected after the run (`make report-held-nets`) |
-| core clock insertion from the pad | 3.5 ns | 2.67 ns (sign-off) | release 1.1 |
-| skew per domain, over the sinks that exchange data | 0.6 ns | core 0.524 ns, rxa 0.347, rxb 0.525, out 0.172; core and `clk_out` leaves together 0.524 ns | release 1.1 (`make report-clocks`) |
-| skew per shift group | 0.6 ns | 0.274, 0.339, 0.293 and 0.254 ns | release 1.1 (`make report-clocks`) |
-| SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.062 to 0.439 ns | release 1.1 (`make report-clocks`) |
-| port skew, clock pin slew | 0.5 ns (1.5 ns in the test modes), 150 ps | 0.132 ns in `func`, 0.271 ns in `capture`; 104 ps | release 1.1 (sign-off `clocks`) |
-| hold buffers | 8% of cell area | 4.77% (1,822 cells) | release 1.1 (`make report-hold`) |
+| held nets (`test_mode`, `scan_en`, BIST and group enables) | the kit's limits, antenna diodes aside | 1,035 nets within their limits at the three corners | release 1.1 (`make report-held-nets`) |
+| core clock insertion from the pad | 3.5 ns | 2.67 ns (sign-off; 2.62 in release 1.0) | release 1.1 |
+| skew per domain, over the sinks that exchange data | 0.6 ns | core 0.477 ns, rxa 0.347, rxb 0.525, out 0.149; core and `clk_out` leaves together 0.477 ns | release 1.1 (`make report-clocks`) |
+| skew per shift group | 0.6 ns | 0.274, 0.339, 0.269 and 0.254 ns | release 1.1 (`make report-clocks`) |
+| SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.124 to 0.377 ns | release 1.1 (`make report-clocks`) |
+| port skew, clock pin slew | 0.5 ns (1.5 ns in the test modes), 150 ps | 0.113 ns in `func`, 0.271 ns in `capture`; 104 ps | release 1.1 (sign-off `clocks`) |
+| hold buffers | 8% of cell area | 4.77% (1,824 cells) | release 1.1 (`make report-hold`) |
 | static drop, functional workload, per rail | 1.6% at its own power | VDD 0.342% (4.11 mV), VSS 0.304% (3.65 mV) at 93.9 mW (52.3 mW in the pads) | release 1.1 (sign-off `ir`) |
 | static drop at 1.25 times the worse workload (functional) | 2% | VDD 0.428%, VSS 0.380% (scaled, and confirmed by a re-run of the shift IR script) | release 1.1 (`make docs`, IR what-if runs) |
 | static drop, shift workload, per rail | 1.6% at its own power | VDD 0.145% (1.74 mV), VSS 0.135% (1.62 mV) at 18.9 mW in the core | release 1.1 (`make report-shift-ir`) |
@@ -72,12 +79,12 @@ The run records are in `runs/`.
 | memory BIST on the netlist, links active | all nine SRAMs | pass, fail when inverted, and a silent plane times out | release 1.1 (`make netlist-bist`) |
 | test procedure followed by both netlist benches | every check | 146 checks passed | release 1.1 (`make procedure-check`) |
 | router violations, DRC with fill and density, LVS | 0, clean, clean | 0, clean, clean | release 1.1 |
-| signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or patch above Metal5 outside the pads (175,166 segments) | release 1.1 (`make check-top-layer`) |
+| signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or patch above Metal5 outside the pads (175,178 segments) | release 1.1 (`make check-top-layer`) |
 | pad sides and order | as the pad ring table | 73 pads on their sides, in order and at their slot offsets | release 1.1 (`make check-pins`) |
 | gate-level bench, equivalence, crossings, antennas | pass | pass on the final netlist, spares included | release 1.1 |
 | mutants | 85% and 70% | 96.7% and 95% (both survivors equivalent) | release 1.1 |
 | coverage | 90% lines and branches | 99.7% and 98.9% | release 1.1 |
-| bench time | 40 s | 20.7 s | release 1.1 (sign-off `rtl_simulation_s`) |
+| bench time | 40 s | 29.5 s | release 1.1 (sign-off `rtl_simulation_s`) |
 
 ## Repository
 
@@ -139,12 +146,13 @@ Every pad's side, slot offset, function and test function stand once, in `flow/p
 pad script places the ring from it, `make pin-list` takes the functions from it, and
 `make check-pins` holds the pin list of the database to it.
 
-The release 1.1 run, `make signoff THREADS=8` in a fresh clone, took 142 minutes on a machine of 15
-cores that ran a trial's routing stages and sign-off of 7 to 8 threads beside it for its first 70
-minutes: 87 minutes for `make flow`, 1.5 minutes for `make handoff`, 41 minutes for `signoff run`,
-10 minutes for `make checks` and 3 minutes for `make docs`. `make docs` writes the procedure
-figures, the pinout and the IR reports' tables and maps into `doc/` with the run's name
-(`RUN_NAME`) and commit, and a release's record commits them; in this run they named b1fac06.
+The release 1.1 run, `make signoff THREADS=8` in a fresh clone, took 248 minutes on a machine of 15
+cores with the clean-clone CI run beside it for its first 17 minutes: 167 minutes for `make flow`,
+11 minutes for `make handoff`, 53 minutes for `signoff run` and 17 minutes for `make checks` and
+`make docs`. The first release 1.1 run took 142 minutes on the same machine; why this one was
+slower was not traced. `make docs` writes the procedure figures, the pinout and the IR reports'
+tables and maps into `doc/` with the run's name (`RUN_NAME`) and commit, and a release's record
+commits them; in this run they named e5bd28c.
 
 ## RTL freeze
 
@@ -158,24 +166,22 @@ Release 1.1 is not signed off: the one open item of sign-off is the top-layer it
 check, a fault of the command on a padded die, and it stands in `signoff/pending` with its reason.
 With `--release`, which lets no item stay open, sign-off ended `SIGNOFF FAIL` on that item alone
 (30 passed, the record check among them). Every check of the project's own passed on the release
-1.1 database, the held-nets check only after the correction described above. The bench has no open
-item (`tb/pending` is absent).
+1.1 database. The bench has no open item (`tb/pending` is absent).
 
 The nine bench runs take 85.8 billion instructions in sign-off's build, against 160.8 billion for
-the bench of the second pass, and 20.7 s of CPU in the release 1.1 run against the 40 s budget in
-`design.json` (run record *Bench time*). Both surviving mutants are equivalent, as the design
+the bench of the second pass, and 29.5 s of CPU in the release 1.1 run (20.7 s in the first release
+1.1 run) against the 40 s budget in `design.json` (run record *Bench time*). Both surviving mutants are equivalent, as the design
 review argues under *Surviving mutants*.
 
 Known weaknesses of release 1.1, each written down in its run record:
 
-- Four figures of release 1.0 were not kept, all from the clock tree and placement of the new
-  build and all well inside their limits: register-to-register setup in `func` at the slow corner
-  +0.962 ns (+0.982, the link 2 SRAM clock 18 ps later), the tester's output hold in shift +0.158 ns
-  (+0.179, now on `spi_miso`), core skew 0.524 ns (0.500) and sign-off's insertion 2.67 ns (2.62).
-  No step of the flow holds a figure to the previous release's value (`runs/release_1_1.rst`).
-- The held-nets check counted antenna diodes as fanout and failed in the release run on two nets
-  whose logic fanout is 8 and 5; it was corrected after the run to sign-off's rule, so the release
-  commit's own version of the check fails on its database (`runs/release_1_1.rst`).
+- Two figures of release 1.0 were not kept, both well inside their limits. The tester's output
+  hold in shift is +0.17846 ns on `irq` against +0.17864 ns, 0.2 ps short: the smallest buffer at
+  the head of its chain adds about 21 ps of hold and takes about 61 ps of functional setup, which
+  would leave `irq` under release 1.0's +0.947 ns pin bound. Sign-off's insertion is 2.67 ns
+  (2.62): the group 1 shift clock's root net is routed with about 30 fF more than in release 1.0, and
+  a stronger root driver, tried, made it and group 1's skew worse. No step of the flow targets the
+  root's routed load (`runs/release_1_1.rst`, `runs/margin_trim_trial.rst`).
 - Capture mode times the scan-out path against a strobe 30 ns after the edge, 10 ns earlier than
   the tester's first strobe at 40 ns, so the path holds 5.8 ns of slack at the slow corner on the
   stricter figure. The long wire from the pad to the shift-select gate got one repair buffer, the
@@ -183,9 +189,10 @@ Known weaknesses of release 1.1, each written down in its run record:
 - The spare islands follow the median of their units' registers. The aligner's per-link logic and
   the formatter's output registers still reach a few hundred um from their nearest island, and no
   check measures that distance (design review R21).
-- The ECO stage changed the routed database again (four delay cells) and reworked the three clock
-  trunk nets besides them, which it routed again and checked; sign-off found every net extracted
-  whole and no violation.
+- The ECO stage changes the routed database in two rounds of incremental routing (three SRAM
+  clock-chain edits and five leaf buffers, then two small buffers and four delay cells) and the
+  router reworked a few clock trunk nets besides them, which the stage routed again and checked;
+  sign-off found every net extracted whole and no violation.
 - Hold in `capture` at the fast corner is +0.061 ns, near the 0.05 ns that the ECO stage keeps on
   register pins. The placement estimate at the tree misjudges these cross-domain paths by up to
   0.14 ns either way, so the last step rests on the ECO's extracted figures (`runs/closure.rst`).
