@@ -493,8 +493,9 @@ The flow keeps 0.15 ns over the tester's hold on the placement estimate and mark
 dont_touch, and an ECO on the routed database adds cells where the extracted figure is short of
 0.18 ns: a whole delay cell at the pad (about 0.24 ns at the fast corner), or, where the output is
 short by 0.05 ns or less, small buffers (``sg13g2_buf_1``) in front of the first cell of its chain,
-each about 0.02 ns at the fast corner and 0.06 ns of functional setup at the slow one, and only as
-many as keep that setup above 0.95 ns. The links take whole cells only, since ``tx_clk`` follows
+each about 0.045 ns at the fast corner and 0.13 ns of functional setup at the slow one (what two did
+to ``spi_miso`` in the release 1.1 run), and only as many as keep that setup above 0.95 ns. The
+links take whole cells only, since ``tx_clk`` follows
 them.
 
 Hold between registers in the test modes. A path that crosses between functional clock domains (a

@@ -35,3 +35,8 @@ release 1.1 first run (make signoff THREADS=8 at b1fac06),GDS sign-off own check
 margin trim trial 1 (ECO stage with clock trim on a copy of the b1fac06 filled database; 8 threads),sign-off parasitics slack clocks and electrical,0.992,0.000,0.061 (capture),,,,margin_trim_trial.rst
 margin trim trial 2 (group 1 root sg13g2_buf_16 on trial 1's database; rejected),sign-off parasitics slack clocks and electrical,,,,,,,margin_trim_trial.rst
 release 1.1 (make signoff THREADS=8 at e5bd28c),GDS sign-off own checks and documents,0.992,0.000,0.061 (capture),0,0,619788,release_1_1.rst
+clock branch trial 2 (chains beside each group root; from the release 1.1 placed database; 8 threads; rejected),global route,,,,0,,,clock_branch_trial.rst
+clock branch trial 3 (root buffer for every delayed branch; rejected),global route,,,,0,,,clock_branch_trial.rst
+clock branch trial 4 (root buffer and chain beside the root for branches over 100 um; rejected),global route,,,,0,,,clock_branch_trial.rst
+clock branch trial 5 (root buffer of its own for branches over 100 um; chain at the branch),detailed route (ECO stage stopped in fill-cell placement; not kept),,,,0,0,,clock_branch_trial.rst
+clock branch trial 6 (trial 5 with balance tolerance 0.065 ns; 6 threads; rejected),global route,,,,0,,,clock_branch_trial.rst

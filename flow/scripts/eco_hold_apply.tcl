@@ -248,7 +248,7 @@ dict for {port cells} $wanted {
 }
 
 # Small buffers go in front of the first cell after the launching register, where they drive that
-# cell's input alone: about 0.02 ns each at the fast corner, against 0.24 for a delay cell at the
+# cell's input alone: about 0.045 ns each at the fast corner, against 0.24 for a delay cell at the
 # pad. The chain's cells are dont_touch, which insert_buffer respects, so the head is freed for it.
 set small_cells 0
 dict for {port cells} $wanted_small {

@@ -71,18 +71,20 @@ foreach path [find_timing_paths -path_delay min -to [all_outputs] -slack_max $ma
   set cells [expr {int(ceil(($margin - $slack) / $cell_delay))}]
   set kind output
   # Short by less than a delay cell's step: small buffers at the head of the chain, each counted at
-  # 0.02 ns. Each costs about 0.06 ns of the output's functional setup at the slow corner (0.065
+  # 0.04 ns. Each costs about 0.13 ns of the output's functional setup at the slow corner (0.135
   # counted), not 0.5 as a delay cell does, and the setup stays above ECO_SETUP_FLOOR: an output
-  # gets no more buffers than that allows. The links stay with whole cells, since tx_clk follows
-  # them.
+  # gets no more buffers than that allows. Both figures are what two such buffers did to spi_miso
+  # in the release 1.1 run: +0.092 ns of hold in shift at the fast corner and -0.265 ns of
+  # functional setup at the slow one (the figures counted before that run, 0.02 and 0.065, were
+  # half of what the buffers do). The links stay with whole cells, since tx_clk follows them.
   if {$margin - $slack <= $::env(ECO_SMALL_LIMIT) && ![string match tx_* $port]} {
     set kind output_small
-    set cells [expr {int(ceil(($margin - $slack) / 0.02))}]
+    set cells [expr {int(ceil(($margin - $slack) / 0.04))}]
     if {![dict exists $output_setup $port]} {
       utl::error FLW 1038 "$port has no functional setup slack in $::env(ECO_SETUP)."
     }
     set setup [dict get $output_setup $port]
-    set allowed [expr {max(0, int(floor(($setup - $::env(ECO_SETUP_FLOOR)) / 0.065)))}]
+    set allowed [expr {max(0, int(floor(($setup - $::env(ECO_SETUP_FLOOR)) / 0.135)))}]
     if {$allowed < $cells} {
       utl::warn FLW 1039 [format "%s: %d small buffers wanted for hold, %d allowed by its setup slack %.3f ns" \
         $port $cells $allowed $setup]

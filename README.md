@@ -173,15 +173,25 @@ the bench of the second pass, and 29.5 s of CPU in the release 1.1 run (20.7 s i
 1.1 run) against the 40 s budget in `design.json` (run record *Bench time*). Both surviving mutants are equivalent, as the design
 review argues under *Surviving mutants*.
 
+Since release 1.1, the ECO stage counts each small buffer at the head of an output's chain as
+0.04 ns of hold and 0.135 ns of functional setup, what two such buffers did to `spi_miso` in the
+release 1.1 run, where it counted 0.02 and 0.065 (`runs/clock_branch_trial.rst`). No release run
+has rebuilt the chip with it; on release 1.1's database it would put one buffer on `spi_miso`
+instead of two, and still none on `irq`. Every figure above is release 1.1's, at commit e5bd28c.
+
 Known weaknesses of release 1.1, each written down in its run record:
 
 - Two figures of release 1.0 were not kept, both well inside their limits. The tester's output
   hold in shift is +0.17846 ns on `irq` against +0.17864 ns, 0.2 ps short: the smallest buffer at
-  the head of its chain adds about 21 ps of hold and takes about 61 ps of functional setup, which
-  would leave `irq` under release 1.0's +0.947 ns pin bound. Sign-off's insertion is 2.67 ns
-  (2.62): the group 1 shift clock's root net is routed with about 30 fF more than in release 1.0, and
-  a stronger root driver, tried, made it and group 1's skew worse. No step of the flow targets the
-  root's routed load (`runs/release_1_1.rst`, `runs/margin_trim_trial.rst`).
+  the head of its chain adds about 46 ps of hold and takes about 130 ps of functional setup (what
+  two did to `spi_miso` in the release 1.1 run), which would leave `irq` (+1.007 ns) under release
+  1.0's +0.947 ns pin bound. Sign-off's insertion is 2.67 ns (2.62) on `shift_clk1`: group 1's
+  root buffer drives both the 708 um wire to the plane B receive mux, behind which 38% of the
+  group's registers sit, and a 552 um wire to a delayed register branch. A stronger root driver,
+  tried, made it and group 1's skew worse; a root buffer of its own for each far register branch,
+  tried from placement on, brought the latest clock 21 ps earlier at global route but 5 ps once
+  routed, with two other groups later, and was not kept (`runs/release_1_1.rst`,
+  `runs/margin_trim_trial.rst`, `runs/clock_branch_trial.rst`).
 - Capture mode times the scan-out path against a strobe 30 ns after the edge, 10 ns earlier than
   the tester's first strobe at 40 ns, so the path holds 5.8 ns of slack at the slow corner on the
   stricter figure. The long wire from the pad to the shift-select gate got one repair buffer, the
