@@ -207,7 +207,14 @@ Both ECO runs of these trials (trial 1 and trial 5) stalled in the ECO stage's
 instances one at a time (``dpl::Opendp::fillerPlacement`` in ``odb::dbInst::create``). The same
 step had placed its 75,599 fill cells at once in the release 1.1 run, with the same tool build,
 and ``filler_placement`` alone on trial 5's database, after ``remove_fillers`` in a fresh session,
-placed 75,602 cells in under a second. The cause was not found.
+placed 75,602 cells in under a second. The release 1.1 run's own first ECO round, run again in the
+same session as the trials on that run's database and list of clock edits, placed its 75,599 fill
+cells at once and ended in 13 minutes, as in the release run, so the tool build and the machine
+are not the cause. The stall comes with the database: trial 5's first ECO round was run again up to
+the fill placement and its database written there; ``filler_placement`` on that database in a
+fresh session did not end within 5 minutes, while ``check_placement`` passed on it and no core cell
+was off the site grid of its row. What in the two trial databases makes fill placement stall was
+not found; a release run could meet it, and would then stop in the ECO stage.
 
 Small output buffers in the ECO stage
 -------------------------------------

@@ -199,6 +199,11 @@ Known weaknesses of release 1.1, each written down in its run record:
 - The spare islands follow the median of their units' registers. The aligner's per-link logic and
   the formatter's output registers still reach a few hundred um from their nearest island, and no
   check measures that distance (design review R21).
+- The ECO stage's fill placement stalled on two trial databases after their clock edits, and
+  the stall came again in a fresh session on the database written just before it, whose placement
+  is legal; the release 1.1 database's own ECO round, run again, did not stall. The cause was not
+  found, and a rebuild whose ECO edits meet it would stop in the ECO stage
+  (`runs/clock_branch_trial.rst`).
 - The ECO stage changes the routed database in two rounds of incremental routing (three SRAM
   clock-chain edits and five leaf buffers, then two small buffers and four delay cells) and the
   router reworked a few clock trunk nets besides them, which the stage routed again and checked;
