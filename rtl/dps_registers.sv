@@ -132,7 +132,8 @@ module dps_registers (
     end
   end
 
-  // BIST result and alarms
+  // BIST result and alarms. A core reset clears done here, as it clears the other BIST_STATUS bits
+  // in the BIST controller.
   logic        bist_done;
   logic [19:0] alarm_event;
   logic [19:0] alarm_clear;
@@ -147,7 +148,7 @@ module dps_registers (
       alarm     <= 20'd0;
       irq       <= 1'b0;
     end else begin
-      bist_done <= bist_done_event || (bist_done && !bist_busy);
+      bist_done <= !core_in_reset && (bist_done_event || (bist_done && !bist_busy));
       alarm     <= (alarm & ~alarm_clear) | alarm_event;
       irq       <= |(alarm & irq_enable);
     end

@@ -225,17 +225,25 @@ module dps_selector #(
   end
 
   // Slot state
-  // A force that arrives between a slot's decision and its first payload byte is applied at once,
-  // so that it still takes effect at that byte.
+  // A slot is armed from its BIP byte up to its first payload byte, and a force is applied while it
+  // is armed, whether or not that BIP word was taken in. The link's reserved bytes arm it as well,
+  // because a counter jump can skip the BIP byte.
   for (genvar link = 0; link < 4; link++) begin : g_state_link
+    logic reserved_here;
+
+    assign reserved_here = (tag_kind == KIND_RESERVED) & (tag_link == 2'(link));
+
     for (genvar slot = 0; slot < 5; slot++) begin : g_state_slot
       localparam int INDEX = 5 * link + slot;
 
       logic decide_here;
+      logic arm_here;
       logic payload_here;
 
       assign slot_force[link][slot] = force_select[2 * INDEX +: 2];
       assign decide_here  = decide_valid & ~clear & (decide_link == 2'(link)) & (decide_slot == 3'(slot));
+      assign arm_here     = reserved_here | ((tag_kind == KIND_BIP) & (tag_link == 2'(link))
+                                             & (tag_slot == 3'(slot)));
       assign payload_here = (tag_kind == KIND_PAYLOAD) & (tag_link == 2'(link)) & (tag_slot == 3'(slot));
 
       always_ff @(posedge clk or negedge rst_n) begin
@@ -249,8 +257,13 @@ module dps_selector #(
         end else if (payload_here) begin
           slot_committed[link][slot] <= slot_plane[link][slot];
           slot_armed[link][slot]     <= 1'b0;
-        end else if (slot_armed[link][slot] && ^slot_force[link][slot]) begin
-          slot_plane[link][slot] <= slot_force[link][slot][1];
+        end else begin
+          if (arm_here) begin
+            slot_armed[link][slot] <= 1'b1;
+          end
+          if (slot_armed[link][slot] && ^slot_force[link][slot]) begin
+            slot_plane[link][slot] <= slot_force[link][slot][1];
+          end
         end
       end
 

@@ -34,11 +34,11 @@ module dps_spi_slave (
     .out   (sclk_sync)
   );
 
-  dps_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_sync_cs_n (
+  // The chip select synchronizer takes no reset, so that it follows the pin while the chip is in
+  // reset
+  dps_sync u_sync_cs_n (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .in    (spi_cs_n),
     .out   (cs_n_sync)
   );
@@ -50,12 +50,30 @@ module dps_spi_slave (
     .out   (mosi_sync)
   );
 
+  // Frames are taken once chip select has been seen high. At the release, cs_n_last holds the pin
+  // as it was one edge before the reset synchronizer took rst_n high, so we ignore a frame that
+  // began in reset up to its end and take one that begins with the release.
+  logic cs_n_last;
+  logic armed;
+
+  always_ff @(posedge clk) begin
+    cs_n_last <= cs_n_sync;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (cs_n_last) begin
+      armed <= 1'b1;
+    end
+  end
+
   // Rising edge of SCLK within a frame
   logic       sclk_last;
   logic [5:0] bit_count;
   logic       bit_taken;
 
-  assign bit_taken = !cs_n_sync && sclk_sync && !sclk_last && bit_count != 6'(FRAME_BITS);
+  assign bit_taken = armed && !cs_n_sync && sclk_sync && !sclk_last && bit_count != 6'(FRAME_BITS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
