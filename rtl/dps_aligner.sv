@@ -77,7 +77,9 @@ module dps_aligner (
   logic        offset_over;
   logic [5:0]  offset_digit_sum;
   logic [2:0]  lock_remainder;
+  logic [14:0] lock_start_next;
   logic [14:0] lock_start;
+  logic        lock_byte0;
   logic [2:0]  lock_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -93,14 +95,17 @@ module dps_aligner (
     end
   end
 
-  assign lock_remainder = 3'(offset_digit_sum % 6'd5) + 3'(offset_clamped[1:0] != 2'd0);
+  assign lock_remainder  = 3'(offset_digit_sum % 6'd5) + 3'(offset_clamped[1:0] != 2'd0);
+  assign lock_start_next = (offset_clamped == 15'd0) ? 15'd0 : 15'(FRAME_CYCLES) - offset_clamped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_start <= '0;
+      lock_byte0 <= 1'b1;
       lock_slot  <= '0;
     end else begin
-      lock_start <= (offset_clamped == 15'd0) ? 15'd0 : 15'(FRAME_CYCLES) - offset_clamped;
+      lock_start <= lock_start_next;
+      lock_byte0 <= lock_start_next < 15'd4;
       if (offset_over || lock_remainder == 3'd0 || lock_remainder == 3'd5) begin
         lock_slot <= 3'd0;
       end else begin
@@ -111,22 +116,41 @@ module dps_aligner (
 
   // Frame counter
   logic        lock_now;
+  logic        lock_moves;
   logic [14:0] count;
   logic [14:0] count_next;
+  logic [14:0] count_after;
+  logic        lock_in_step;
+  logic [1:0]  lock_shadow;
+  logic        old_read_distance;
+  logic        old_read_tag;
   logic [2:0]  payload_slot;
-  logic        lock_moved;
 
-  assign lock_now   = pulse_edge & ~locked & ~relock_request;
-  assign count_next = (count == LAST_COUNT) ? '0 : count + 15'd1;
+  assign lock_now    = pulse_edge & ~locked & ~relock_request;
+  assign count_next  = (count == LAST_COUNT) ? '0 : count + 15'd1;
+  assign count_after = (count == LAST_COUNT - 15'd1) ? '0 : (count == LAST_COUNT) ? 15'd1 : count + 15'd2;
+
+  // Whether a lock would leave the count as it runs is worked out one cycle ahead, so that only
+  // the pulse edge and register bits reach the read address in the lock cycle. No lock can
+  // follow a lock cycle, because the pulse must fall before its next edge.
+  assign lock_moves = lock_now & ~lock_in_step;
+
+  // At a moving lock the reads issued in the lock cycle and in the cycle before are still in the
+  // pipeline. Their distance and tag checks are dropped, because their words are invalid anyway
+  // and a link that the lock loads must not take its check from them.
+  assign old_read_distance = lock_moves | lock_shadow[0];
+  assign old_read_tag      = |lock_shadow;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count        <= '0;
+      lock_in_step <= 1'b0;
+      lock_shadow  <= '0;
       payload_slot <= '0;
-      lock_moved   <= 1'b0;
     end else begin
-      count      <= lock_now ? lock_start : count_next;
-      lock_moved <= lock_now & (count_next != lock_start);
+      count        <= lock_now ? lock_start : count_next;
+      lock_in_step <= count_after == lock_start_next;
+      lock_shadow  <= {lock_shadow[0], lock_moves};
       if (lock_now) begin
         payload_slot <= lock_slot;
       end else if (count[1:0] == 2'd3) begin
@@ -239,13 +263,11 @@ module dps_aligner (
   end
 
   // Read issued in the next cycle
-  // The reads follow the running count even in a lock cycle, which keeps the lock logic off the
-  // read address path. A lock that moves the count makes every link not alive one cycle later.
   logic [1:0] next_position;
   logic       next_byte0;
 
-  assign next_position = count[1:0] + 2'd1;
-  assign next_byte0    = (count == LAST_COUNT) || (count < 15'd3);
+  assign next_position = lock_now ? lock_start[1:0] : count[1:0] + 2'd1;
+  assign next_byte0    = lock_now ? lock_byte0 : (count == LAST_COUNT) || (count < 15'd3);
 
   // Funnel inputs
   logic [1:0]  funnel_position;
@@ -263,6 +285,7 @@ module dps_aligner (
     link_state_t state;
     logic        due;
     logic        byte0_due;
+    logic        loadable;
     logic        load;
     logic        read;
     logic        fresh;
@@ -277,14 +300,17 @@ module dps_aligner (
     logic        tag_fail;
     logic        tag_pass;
     logic        check_fail;
-    logic        drop;
+    logic        hold_down;
+    logic        lost;
 
-    // Issue
+    // Issue. A lock that moves the count takes every link down in the lock cycle, so the first
+    // read of the new count can already load a link.
     assign due        = next_position == 2'(link % 4);
     assign byte0_due  = due & next_byte0;
-    assign load       = byte0_due & (state == LINK_DOWN) & fresh & ~quiesce & ~rx_reset[link];
-    assign read       = due & ((state == LINK_UP) | load) & ~quiesce;
-    assign fresh_fail = byte0_due & (state == LINK_UP) & ~fresh;
+    assign loadable   = (state == LINK_DOWN) | lock_moves;
+    assign load       = byte0_due & loadable & fresh & ~quiesce & ~rx_reset[link];
+    assign read       = due & (((state == LINK_UP) & ~lock_moves) | load) & ~quiesce;
+    assign fresh_fail = byte0_due & (state == LINK_UP) & ~fresh & ~lock_moves;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -345,21 +371,24 @@ module dps_aligner (
     end
 
     // Frame-start tag of the byte-0 word
-    assign tag_check = funnel_byte0 & (funnel_position == 2'(link % 4)) & (state != LINK_DOWN);
+    assign tag_check = funnel_byte0 & (funnel_position == 2'(link % 4)) & (state != LINK_DOWN) & ~old_read_tag;
     assign tag_fail  = tag_check & ~read_word[link][WORD_FRAME_START];
     assign tag_pass  = tag_check & read_word[link][WORD_FRAME_START] & (state == LINK_LOADING);
 
     // Link state
-    assign check_fail = distance_fail | fresh_fail | tag_fail;
-    assign drop       = check_fail | stalled | rx_reset[link] | quiesce | recheck | lock_moved;
+    assign check_fail = (distance_fail & ~old_read_distance) | fresh_fail | tag_fail;
+    assign hold_down  = stalled | rx_reset[link] | quiesce | recheck;
+    assign lost       = (hold_down | check_fail | lock_moves) & (state == LINK_UP);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         state <= LINK_DOWN;
-      end else if (drop) begin
+      end else if (hold_down) begin
         state <= LINK_DOWN;
       end else if (load) begin
         state <= LINK_LOADING;
+      end else if (check_fail || lock_moves) begin
+        state <= LINK_DOWN;
       end else if (tag_pass) begin
         state <= LINK_UP;
       end
@@ -372,7 +401,7 @@ module dps_aligner (
         link_lost_event[link]   <= 1'b0;
         window_fail_event[link] <= 1'b0;
       end else begin
-        link_lost_event[link]   <= drop & (state == LINK_UP);
+        link_lost_event[link]   <= lost;
         window_fail_event[link] <= check_fail;
       end
     end

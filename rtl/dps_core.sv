@@ -274,13 +274,15 @@ module dps_core (
   );
 
   dps_formatter u_formatter (
-    .clk         (clk_group[GROUP_FORMATTER]),
-    .rst_n       (rst_datapath_n),
-    .chosen_byte (chosen_byte),
-    .chosen_tag  (chosen_tag),
-    .clk_out     (clk_out),
-    .rst_out_n   (rst_out_n),
-    .tx_nibble   (tx_nibble)
+    .clk          (clk_group[GROUP_FORMATTER]),
+    .rst_n        (rst_datapath_n),
+    .rst_chip_n   (rst_chip_n),
+    .chosen_byte  (chosen_byte),
+    .chosen_tag   (chosen_tag),
+    .divider_next (divider_next),
+    .clk_out      (clk_out),
+    .rst_out_n    (rst_out_n),
+    .tx_nibble    (tx_nibble)
   );
 
   dps_monitor u_monitor (

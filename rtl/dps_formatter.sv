@@ -7,8 +7,10 @@
 module dps_formatter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_chip_n,
   input  logic [7:0]  chosen_byte,
   input  logic [7:0]  chosen_tag,
+  input  logic        divider_next,
   input  logic        clk_out,
   input  logic        rst_out_n,
   output logic [15:0] tx_nibble
@@ -58,12 +60,49 @@ module dps_formatter (
     endcase
   end
 
-  // Bytes of links 1 and 3 are ready on the core edges at which clk_out rises, so they wait one
-  // cycle here. Every byte register then changes between clk_out edges, which keeps a full core
-  // cycle of setup and hold on each crossing and lets zero-delay simulation agree with silicon.
+  // Output clock phase
+  // This copy of the clock root's divider register takes the same input under the same reset, so
+  // clk_out rises at the coming core edge exactly when divider_next is high and the copy is low.
+  logic divider_copy;
+  logic clk_out_rising;
+
+  always_ff @(posedge clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      divider_copy <= 1'b0;
+    end else begin
+      divider_copy <= divider_next;
+    end
+  end
+
+  assign clk_out_rising = divider_next & ~divider_copy;
+
+  // Pipeline fill
+  // The read pipeline's tags reset to link 0's framing byte, so we load nothing until the tag of
+  // the first read after reset arrives, four edges after the release.
+  logic [3:0] pipeline_filled;
+  logic       tag_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipeline_filled <= '0;
+    end else begin
+      pipeline_filled <= {pipeline_filled[2:0], 1'b1};
+    end
+  end
+
+  assign tag_valid = pipeline_filled[3];
+
+  // Staging
+  // A byte that would load on a clk_out rising edge waits here and loads at the next edge, which
+  // is never a rising one. Every byte register then changes between clk_out edges, which keeps a
+  // full core cycle of setup and hold on each crossing and lets zero-delay simulation agree with
+  // the silicon.
+  logic       direct_load;
+  logic       staged_valid;
+  logic [1:0] staged_link;
   logic [7:0] staged_byte;
-  logic       staged_odd;
-  logic       staged_high;
+
+  assign direct_load = tag_valid & ~clk_out_rising;
 
   always_ff @(posedge clk) begin
     staged_byte <= out_byte;
@@ -71,38 +110,36 @@ module dps_formatter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      staged_odd  <= 1'b0;
-      staged_high <= 1'b0;
+      staged_valid <= 1'b0;
+      staged_link  <= '0;
     end else begin
-      staged_odd  <= link[0];
-      staged_high <= link[1];
+      staged_valid <= tag_valid & clk_out_rising;
+      staged_link  <= link;
     end
   end
 
   // Per-link byte register and toggle
+  // The toggle keeps its value through a core reset, so the reset itself never looks like a byte
+  // to the clk_out side.
   logic [LINKS-1:0][7:0] link_byte;
   logic [LINKS-1:0]      link_toggle;
 
   for (genvar index = 0; index < LINKS; index++) begin : g_link
-    localparam bit ODD = index[0];
-    localparam bit HIGH = index[1];
-
+    logic direct;
     logic load;
 
-    if (ODD) begin : g_staged
-      assign load = staged_odd && staged_high == HIGH;
-    end else begin : g_direct
-      assign load = link == 2'(index);
-    end
+    // A staged byte and a direct byte of the same link meet only after a lock, and the newer wins
+    assign direct = direct_load && link == 2'(index);
+    assign load   = direct || (staged_valid && staged_link == 2'(index));
 
     always_ff @(posedge clk) begin
       if (load) begin
-        link_byte[index] <= ODD ? staged_byte : out_byte;
+        link_byte[index] <= direct ? out_byte : staged_byte;
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_chip_n) begin
+      if (!rst_chip_n) begin
         link_toggle[index] <= 1'b0;
       end else if (load) begin
         link_toggle[index] <= ~link_toggle[index];
