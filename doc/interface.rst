@@ -113,8 +113,10 @@ up to 6 cycles later still) and shifted out from bit 31. ``spi_miso`` is 0 outsi
 bits of a read, and returns to 0 at most 5 core cycles after ``spi_cs_n`` rises. A write takes
 effect 3 to 5 core cycles after the rising edge of bit 0. A frame that ends early (``spi_cs_n``
 rises before bit 0) writes nothing, but a read frame that ends after bit 40 has still read its
-register, and a counter read has loaded MON_HIGH. Bits after bit 0 are ignored. Frames are
-ignored while the chip is in reset.
+register, and a counter read has loaded MON_HIGH. Bits after bit 0 are ignored. A frame whose
+``spi_cs_n`` falls while the chip is in reset is ignored whole, as is a frame that a reset cuts
+while ``spi_cs_n`` stays low, but for a fall in the last two core cycles before the release the
+outcome is free.
 
 Registers
 =========
@@ -171,7 +173,7 @@ Registers are 32 bits. Unlisted bits read 0; unlisted addresses read 0 and ignor
      - R
      - 0
      - [0] locked; [1] BIST busy; [9:2] link alive (A0 to A3, B0 to B3); [17:10] receiver in
-       sync (same order)
+       sync (same order). STATUS reads 0 while ``CTRL.CORE_RST`` is set.
    * - 0x08
      - ALARM
      - R, write 1 to clear
@@ -195,7 +197,8 @@ Registers are 32 bits. Unlisted bits read 0; unlisted addresses read 0 and ignor
      - R
      - 0
      - [0] busy; [1] done; [2] pass; [11:3] fail per macro (A0 to A3, B0 to B3, monitor);
-       [12] plane A did not acknowledge; [13] plane B did not acknowledge
+       [12] plane A did not acknowledge; [13] plane B did not acknowledge. A core or chip reset
+       clears BIST_STATUS, which reads 0 until the next BIST command starts.
    * - 0x0C
      - MON_HIGH
      - R
@@ -214,12 +217,13 @@ follows a change of either one core cycle later.
 The link-lost alarm of a link is set when it stops being alive; the out-of-window alarm when one of
 its aligner checks fails. The relock alarm is set when a lock is dropped by three misses or a
 RELOCK request. The frame pulse miss alarm is set on every missed frame period while locked.
-BIST done is set when a BIST command ends, and BIST failed when it ends without a pass.
+BIST done is set when a BIST command ends, and BIST failed when it ends without a pass. A core
+reset raises no alarm.
 
 Writing 1 to RELOCK, CNT_CLR or START makes one request, and writing 0 there has no effect. Writes
 to read-only registers are ignored. BIST_STATUS.done is set when a command ends and cleared when the
 next command makes the controller busy. The pass, fail and acknowledgement bits keep the result of
-the last command until the next one starts.
+the last command until the next one starts or a reset.
 
 A counter read returns 0, and loads 0 into MON_HIGH, while the counters are being cleared, while
 memory BIST holds the monitor SRAM and while ``CTRL.CORE_RST`` is set.

@@ -117,14 +117,14 @@ low, so a plane in reset never acknowledges.
 Elastic buffer
 --------------
 
-Each link has one two-port 256x16 SRAM (``dps_elastic_buffer``). Port A writes on the receive
-clock, port B reads on the core clock. The write side holds the 8-bit write pointer, which
-increments with every word, its Gray copy, and the address of the last frame-start word with a
-toggle that changes each time that address is loaded. The core side synchronizes the Gray pointer
-and the toggle through two flip-flops each, converts the pointer to binary, and captures the
-frame-start address when it sees the toggle change (held data behind a synchronized toggle: the
-address is stable for a whole frame before and after). It also synchronizes the receiver's sync
-state for the status register.
+Each link has one two-port 256x16 SRAM (``dps_elastic_buffer``). Port A writes on the receive clock,
+port B reads on the core clock. The write side holds the 8-bit write pointer, which increments with
+every word, its Gray copy, and the address of the last frame-start word with a toggle that changes
+each time that address is loaded. The write pointer is the address of the next word to be written.
+The core side synchronizes the Gray pointer and the toggle through two flip-flops each, converts the
+pointer to binary, and captures the frame-start address when it sees the toggle change (held data
+behind a synchronized toggle: the address is stable for a whole frame before and after). It also
+synchronizes the receiver's sync state for the status register.
 
 256 words hold 7.3 us per link. Skew of up to 3 us between any two links leaves about 4 us of
 window for the read offset.
@@ -175,7 +175,10 @@ time base by one cycle.
 The counter runs whether or not it is locked, and links are loaded and read on it in the same way,
 so traffic passes on the free-running counter when no frame pulse arrives. A lock that finds the
 counter already at the value it loads changes nothing else. A lock that moves the counter makes
-every link not alive in the next cycle, and each link reloads at its next byte-0 read.
+every link not alive from the next cycle on, when the first read of the new count is issued. The
+funnel takes a word's valid bit from the alive state two cycles after its read, so the words of the
+reads issued in the cycle of the locking edge and in the cycle before it are invalid. Each link
+reloads at its next byte-0 read, which can be the first read of the new count.
 
 The frame counter also gives the output clock's phase: the output clock rises at the core edges
 after which the counter is even. While the datapath is in reset the divider is held low, so the
@@ -186,23 +189,27 @@ Read pointers. Each link has an 8-bit read pointer. At the read of byte 0 of a l
 
 * if the link is alive, the pointer simply continues (it increments by one every read, and
   4,375 words later it lands on the next frame start by itself);
-* if the link is not alive and a new frame-start address has arrived since the last byte 0 of that
-  link, the pointer is loaded with that address. This happens after the first lock, after a link
-  fails, and after memory BIST, and lets a recovered link rejoin alone without disturbing the
-  frame counter or any other link.
+* if the link is not alive and its fresh bit (see Checks) is set, the pointer is loaded with the
+  latest frame-start address. This happens after the first lock, after a link fails, and after
+  memory BIST, and lets a recovered link rejoin alone without disturbing the frame counter or any
+  other link.
 
-A link that is not alive and has no new address is not read at its byte 0 and raises no alarm.
-The new-address (fresh) bit is cleared while the link's receive domain is held in soft reset,
-while the datapath is quiesced for BIST and by the recheck after it, so a link always reloads from
-a frame start written after those events.
+A link that is not alive and whose fresh bit is clear is not read at its byte 0 and raises no
+alarm.
 
-Checks. At every read of byte 0 the aligner checks that the word read carries the frame-start tag,
-that a new frame-start address arrived during the last frame (the fresh bit), and at every read
-that the distance from the read address to the synchronized write pointer, ``(write - read) mod
-256``, lies between 8 and 248. The distance is taken in the cycle in which the macro samples the
-read. A failed check raises the out-of-window alarm of that link, marks the word of the failing
-read invalid and makes the link not alive. A byte-0 read that passes every check makes a link
-alive from its next read on.
+Checks. At every read of byte 0 the aligner checks that the word read carries the frame-start tag
+and that the link's fresh bit is set, and at every read that the distance from the read address to
+the synchronized write pointer, ``(write - read) mod 256``, lies between 8 and 248. The distance is
+taken in the cycle in which the macro samples the read. A failed check raises the out-of-window
+alarm of that link, marks the word of the failing read invalid and makes the link not alive. A
+byte-0 read that passes every check makes a link alive from its next read on.
+
+The fresh bit of a link is set when a frame-start address arrives and cleared at each byte-0 slot
+of the link. An address whose word has since been overwritten then fails the tag check. Whether a
+link whose write pointer has stopped raises the out-of-window alarm at such a load is free. The
+fresh bit is also cleared while the link's receive domain is held in soft reset, while the datapath
+is quiesced for BIST and by the recheck after it, so a link always reloads from a frame start
+written after those events.
 
 Alive. A link is alive while its checks pass, its synchronized write pointer has moved within the
 last 8 core cycles, and its receive domain is not held in soft reset. The aligner reads only alive
@@ -270,8 +277,9 @@ formatter replaces them.
 Freeze and clear. While the datapath is quiesced for BIST no BIP word is taken in, so no history,
 decision or hold-off counter changes. The clear after BIST sets every history entry, sum and
 hold-off counter to zero, and keeps each slot's selected plane and its force. The history is
-cleared by shifting in zeros for ``HISTORY_DEPTH`` cycles, and a BIP word that arrives in that time
-is not taken in.
+cleared by shifting in zeros for ``HISTORY_DEPTH`` cycles. A BIP word that arrives in that time is
+not taken in, and its slot is not decided in that frame. A forced slot still takes its forced plane
+at the first payload byte.
 
 Formatter
 ---------
@@ -289,13 +297,16 @@ and a 4-bit register on ``clk_out`` beside the east pads that drives the link. A
 ``clk_out`` rising edge that sees the toggle changed, the nibble register takes the high nibble,
 and at the next edge the low nibble. An edge with neither drives 0.
 
-Links 0 and 2 are loaded at core edge 4 of the read pipeline, one core cycle before a ``clk_out``
-edge. Links 1 and 3 would be loaded on the very edge at which ``clk_out`` rises. We hold their bytes
-for one more core cycle and load them at edge 5. Every byte register then changes between two
-``clk_out`` edges, which gives each crossing a full core cycle of setup and of hold and keeps a
-zero-delay simulation in step with the silicon. For example, a link 1 byte read while the counter
-holds 5 is chosen at edge 3, held at edge 4 and loaded at edge 5, after which the counter holds 11.
-``clk_out`` rises at edge 6 with its high nibble and at edge 8 with its low nibble.
+A byte register is loaded only at a core edge at which ``clk_out`` does not rise, and a byte whose
+load would fall on a rising edge is held for one more core cycle. In steady state links 0 and 2 are
+loaded at core edge 4 of the read pipeline, one core cycle before a ``clk_out`` edge, and links 1
+and 3 at edge 5. After a chip or core reset the formatter loads nothing until the first byte of the
+restarted count reaches it, so link 0 sends 0xF6 0x28 first. The nibbles that a link sends before
+its first byte are free. Every byte register therefore changes between two ``clk_out`` edges, after
+every reset and lock as well, which gives each crossing a full core cycle of setup and of hold and
+keeps a zero-delay simulation in step with the silicon. For example, a link 1 byte read while the
+counter holds 5 is chosen at edge 3, held at edge 4 and loaded at edge 5, after which the counter
+holds 11. ``clk_out`` rises at edge 6 with its high nibble and at edge 8 with its low nibble.
 
 The copy of the toggle on ``clk_out`` has no reset. It keeps following the toggle while the output
 domain is held in reset, and after the release the first edge that sees a change starts a whole
@@ -323,8 +334,8 @@ cycles for each counter read served in between.
 
 After reset, after memory BIST and on a software clear request, the monitor writes zero to all 64
 words (64 cycles). Reads during that walk return zero. A clear stops an update walk at once. A frame
-whose last BIP word of link 3 is read while a clear runs is not counted, and the counters start
-again from the next whole frame.
+whose walk would start while a clear runs is not counted, and the counters start again from the
+next whole frame.
 
 While the BIST controller holds the SRAM (``quiesce``), the monitor makes no access from the next
 cycle on and serves counter reads without the SRAM. An update whose write has not been issued is
@@ -422,7 +433,8 @@ clock.
      - ``CTRL.CORE_RST``
      - aligner, selector, formatter, monitor and BIST controller return to reset: unlocked, all
        slots on plane A, history and hold-off zero, counters cleared afterwards. Registers and SPI
-       keep working.
+       keep working. A core or chip reset clears BIST_STATUS, which reads 0 until the next BIST
+       command starts.
      - the frame counter runs from 0 and the next frame pulse locks it.
    * - whole chip
      - ``rst_n``
