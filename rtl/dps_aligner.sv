@@ -29,6 +29,7 @@ module dps_aligner (
   output logic            locked,
   output logic            divider_next,
   output logic            relock_event,
+  output logic            count_jump,
   output logic            pulse_miss_event,
   output logic [7:0]      link_lost_event,
   output logic [7:0]      window_fail_event
@@ -121,7 +122,7 @@ module dps_aligner (
   logic [14:0] count_next;
   logic [14:0] count_after;
   logic        lock_in_step;
-  logic [1:0]  lock_shadow;
+  logic [2:0]  lock_shadow;
   logic        old_read_distance;
   logic        old_read_tag;
   logic [2:0]  payload_slot;
@@ -139,7 +140,11 @@ module dps_aligner (
   // pipeline. Their distance and tag checks are dropped, because their words are invalid anyway
   // and a link that the lock loads must not take its check from them.
   assign old_read_distance = lock_moves | lock_shadow[0];
-  assign old_read_tag      = |lock_shadow;
+  assign old_read_tag      = |lock_shadow[1:0];
+
+  // Three cycles after a moving lock the funnel holds the tag of the lock cycle's read, the last of
+  // the old count, so the selector learns of the jump just before the new count's first tag
+  assign count_jump = lock_shadow[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,7 +155,7 @@ module dps_aligner (
     end else begin
       count        <= lock_now ? lock_start : count_next;
       lock_in_step <= count_after == lock_start_next;
-      lock_shadow  <= {lock_shadow[0], lock_moves};
+      lock_shadow  <= {lock_shadow[1:0], lock_moves};
       if (lock_now) begin
         payload_slot <= lock_slot;
       end else if (count[1:0] == 2'd3) begin

@@ -83,6 +83,7 @@ module dps_core (
   logic [7:0]  link_alive;
   logic        locked;
   logic        relock_event;
+  logic        count_jump;
   logic        pulse_miss_event;
   logic [7:0]  link_lost_event;
   logic [7:0]  window_fail_event;
@@ -244,6 +245,7 @@ module dps_core (
     .locked              (locked),
     .divider_next        (divider_next),
     .relock_event        (relock_event),
+    .count_jump          (count_jump),
     .pulse_miss_event    (pulse_miss_event),
     .link_lost_event     (link_lost_event),
     .window_fail_event   (window_fail_event)
@@ -261,6 +263,7 @@ module dps_core (
     .plane_valid_a    (plane_valid_a),
     .plane_valid_b    (plane_valid_b),
     .plane_tag        (plane_tag),
+    .count_jump       (count_jump),
     .link_alive       (link_alive),
     .holdoff_frames   (holdoff_frames),
     .switch_threshold (switch_threshold),

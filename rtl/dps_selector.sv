@@ -16,6 +16,7 @@ module dps_selector #(
   input  logic         plane_valid_a,
   input  logic         plane_valid_b,
   input  logic [7:0]   plane_tag,
+  input  logic         count_jump,
   input  logic [7:0]   link_alive,
   input  logic [3:0]   holdoff_frames,
   input  logic [7:0]   switch_threshold,
@@ -227,7 +228,9 @@ module dps_selector #(
   // Slot state
   // A slot is armed from its BIP byte up to its first payload byte, and a force is applied while it
   // is armed, whether or not that BIP word was taken in. The link's reserved bytes arm it as well,
-  // because a counter jump can skip the BIP byte.
+  // because a counter jump can skip the BIP byte, and so does the jump itself, which can land just
+  // before the slot's first payload byte. The jump comes with the last tag of the old count and
+  // wins over that tag's payload byte.
   for (genvar link = 0; link < 4; link++) begin : g_state_link
     logic reserved_here;
 
@@ -242,7 +245,7 @@ module dps_selector #(
 
       assign slot_force[link][slot] = force_select[2 * INDEX +: 2];
       assign decide_here  = decide_valid & ~clear & (decide_link == 2'(link)) & (decide_slot == 3'(slot));
-      assign arm_here     = reserved_here | ((tag_kind == KIND_BIP) & (tag_link == 2'(link))
+      assign arm_here     = count_jump | reserved_here | ((tag_kind == KIND_BIP) & (tag_link == 2'(link))
                                              & (tag_slot == 3'(slot)));
       assign payload_here = (tag_kind == KIND_PAYLOAD) & (tag_link == 2'(link)) & (tag_slot == 3'(slot));
 
@@ -256,7 +259,7 @@ module dps_selector #(
           slot_armed[link][slot] <= 1'b1;
         end else if (payload_here) begin
           slot_committed[link][slot] <= slot_plane[link][slot];
-          slot_armed[link][slot]     <= 1'b0;
+          slot_armed[link][slot]     <= count_jump;
         end else begin
           if (arm_here) begin
             slot_armed[link][slot] <= 1'b1;
