@@ -115,7 +115,7 @@ effect 3 to 5 core cycles after the rising edge of bit 0. A frame that ends earl
 rises before bit 0) writes nothing, but a read frame that ends after bit 40 has still read its
 register, and a counter read has loaded MON_HIGH. Bits after bit 0 are ignored. A frame whose
 ``spi_cs_n`` falls while the chip is in reset is ignored whole, as is a frame that a reset cuts
-while ``spi_cs_n`` stays low, but for a fall in the last two core cycles before the release the
+while ``spi_cs_n`` stays low. For a fall within one core cycle of the rise of ``rst_n`` the
 outcome is free.
 
 Registers
@@ -222,7 +222,7 @@ reset raises no alarm.
 
 Writing 1 to RELOCK, CNT_CLR or START makes one request, and writing 0 there has no effect. Writes
 to read-only registers are ignored. BIST_STATUS.done is set when a command ends and cleared when the
-next command makes the controller busy. The pass, fail and acknowledgement bits keep the result of
+next command makes the controller busy or by a reset. The pass, fail and acknowledgement bits keep the result of
 the last command until the next one starts or a reset.
 
 A counter read returns 0, and loads 0 into MON_HIGH, while the counters are being cleared, while

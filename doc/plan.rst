@@ -177,8 +177,10 @@ so traffic passes on the free-running counter when no frame pulse arrives. A loc
 counter already at the value it loads changes nothing else. A lock that moves the counter makes
 every link not alive from the next cycle on, when the first read of the new count is issued. The
 funnel takes a word's valid bit from the alive state two cycles after its read, so the words of the
-reads issued in the cycle of the locking edge and in the cycle before it are invalid. Each link
-reloads at its next byte-0 read, which can be the first read of the new count.
+reads issued in the cycle of the locking edge and in the cycle before it are invalid. Their checks
+are not made, so they raise no out-of-window alarm. Each link reloads at its next byte-0 read,
+which can be the first read of the new count. Every slot then takes a forced plane at the first of
+its payload bytes that the new count reaches.
 
 The frame counter also gives the output clock's phase: the output clock rises at the core edges
 after which the counter is even. While the datapath is in reset the divider is held low, so the

@@ -369,7 +369,8 @@ the two handshakes with the receive domains.
 Status
 ------
 
-BIST_STATUS keeps the result of a run until the next one starts:
+BIST_STATUS keeps the result of a run until the next one starts, and a core or chip reset clears
+it:
 
 .. list-table:: BIST_STATUS after a run
    :header-rows: 1
