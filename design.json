@@ -40,7 +40,7 @@
     "inc": ["tb"],
     "data": ["tests/cases/workload_plan.hex", "tests/cases/workload_expect.hex", "tests/cases/workload_counts.hex"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=monitor", "+test=skew", "+test=framepulse", "+test=errors",
+    "plusargs": ["+test=workload", "+test=monitor", "+test=skew", "+test=framepulse", "+test=relock", "+test=errors",
                  "+test=deadplane", "+test=resets", "+test=latency", "+test=bist"]
   },
   "spec": "doc/plan.rst",

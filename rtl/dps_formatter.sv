@@ -138,4 +138,11 @@ module dps_formatter (
     assign tx_nibble[4 * index +: 4] = nibble;
   end
 
+  // No load on clk_out edges
+  // Sampled values at a core edge describe the edge before, so a rise of clk_out seen here
+  // happened on the previous edge, and the byte registers must have held on that same edge.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $rose(clk_out) |-> $stable(link_toggle) && $stable(link_byte))
+    else $error("formatter byte register loaded on a clk_out rising edge");
+
 endmodule

@@ -119,6 +119,7 @@ module dps_tb;
       "monitor":    test_monitor();
       "skew":       test_skew();
       "framepulse": test_framepulse();
+      "relock":     test_relock();
       "errors":     test_errors();
       "deadplane":  test_deadplane();
       "resets":     test_resets();

@@ -456,9 +456,19 @@
     logic [6:0] read_only [8] = '{REG_ID, REG_SELECT, REG_STATUS, REG_BIST_STATUS, REG_MON_HIGH, REG_MON + 7'd5, 7'h20, 7'h70};
     watchdog_frames = 16;
 
+    // Frames whose chip select falls in reset are ignored whole, even where the reset ends inside
+    // them and the rest would read as a header. The read would drive ID onto spi_miso.
+    rst_n = 1'b0;
+    wait_cycle(8);
+    spi_across_reset({1'b0, REG_OFFSET, 8'h02, 32'h0202_027F}, 56, "write frame begun in reset");
+    reg_expect(REG_OFFSET, 32'h0, '1, "OFFSET after a write frame begun in reset");
+    rst_n = 1'b0;
+    wait_cycle(now_cycle() + 8);
+    spi_across_reset({1'b1, REG_ID, 8'h80, 32'h0}, 48, "read frame begun in reset");
+
     // A frame sent during reset is ignored
     rst_n = 1'b0;
-    wait_cycle(4);
+    wait_cycle(now_cycle() + 4);
     reg_write(REG_OFFSET, 32'h1234);
 
     // A frame whose chip select falls as the reset ends is taken
@@ -592,6 +602,37 @@
     if (irq !== 1'b0)
       fail("irq high with its enable cleared");
     wait_checked(10);
+  endtask
+
+  // Chip select falls while rst_n is low, and rst_n rises with SCLK low after the eighth rising
+  // edge. The rising edge after the release comes four cycles later, clear of the synchronizers.
+  task automatic spi_across_reset(input logic [47:0] word, input int bits, input string what);
+    int miso_high;
+    miso_high = 0;
+    wait_cycle(now_cycle());
+    spi_cs_n = 1'b0;
+    wait_cycles(SPI_HALF);
+    for (int bit_index = 47; bit_index > 47 - bits; bit_index--) begin
+      spi_mosi = (bit_index >= 0) ? word[bit_index] : 1'b0;
+      wait_cycles(SPI_HALF);
+      if (spi_miso !== 1'b0)
+        miso_high++;
+      spi_sclk = 1'b1;
+      wait_cycles(SPI_HALF);
+      spi_sclk = 1'b0;
+      if (bit_index == 40) begin
+        wait_cycles(2);
+        rst_n = 1'b1;
+        reset_release_cycle = now_cycle() + 1;
+        reset_config_log();
+      end
+    end
+    wait_cycles(SPI_HALF);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    wait_cycles(8);
+    if (miso_high != 0)
+      fail($sformatf("%s: spi_miso high at %0d of %0d bits", what, miso_high, bits));
   endtask
 
   // Link skew of 0 and 3 us, and OFFSET at both window edges and just outside the early one
@@ -783,6 +824,71 @@
       check_history(frame);
     end
     wait_checked(20);
+  endtask
+
+  // Locks that move the frame counter next to the byte-0 reads. The pulse is placed for OFFSET 0,
+  // so from then on every frame start is written 480 to 620 cycles before its byte-0 read, and at
+  // the starting OFFSET of 1,351 no link is alive. Each link that has a new frame-start address
+  // reloads at its first byte-0 read of the new count, so STATUS 60 cycles after the lock shows the
+  // links whose byte-0 read came in that time.
+  localparam int RELOCK_STEPS = 5;
+
+  task automatic test_relock();
+    setup_t setup;
+    int offsets [RELOCK_STEPS] = '{0, 1, 17499, 17498, 17497};
+    logic [7:0] alive [RELOCK_STEPS] = '{8'hFF, 8'hFF, 8'hEE, 8'hCC, 8'h88};
+    logic [1:0] codes [20];
+    logic [19:0] forced;
+    watchdog_frames = 12;
+    setup = default_setup();
+    setup.offset = 1351;
+    setup.grid_offset = 0;
+    start_chip(setup);
+    /*verilator unroll_disable*/
+    for (int step = 0; step < RELOCK_STEPS; step++)
+      relock_status(3 + step, offsets[step], alive[step]);
+    wait_checked(8);
+
+    // Forces written after frame 9's decisions, then a lock from counter 2 to 959 that skips the
+    // BIP bytes. The forced planes still apply at the next first payload bytes.
+    forced = 20'h0EAB9;
+    for (int k = 0; k < 20; k++)
+      codes[k] = forced[k] ? 2'd2 : 2'd1;
+    wait_cycle(pulse_nominal(10) - 9000);
+    write_force(codes);
+    relock_status(10, 16541, 8'h00);
+    wait_frame_point(10, 2000);
+    check_select(10, forced, 20'hFFFFF);
+  endtask
+
+  // Relock at a pulse with STATUS read 60 cycles after the locking edge. An OFFSET near 17,500 is
+  // kept negative here, so that the bench's frame of the new count begins just before the lock.
+  task automatic relock_status(input int pulse, input int offset, input logic [7:0] alive);
+    logic [31:0] value;
+    longint detected;
+    int model_offset;
+    model_offset = (offset > FRAME_CYCLES / 2) ? offset - FRAME_CYCLES : offset;
+    wait_cycle(pulse_nominal(pulse) - 8000);
+    reg_write(REG_OFFSET, 32'(offset));
+    reg_write(REG_CTRL, CTRL_RELOCK);
+    expect_lock(pulse, model_offset);
+    current_offset = model_offset;
+    disable_checks(pulse - 1, pulse);
+    /*verilator unroll_disable*/
+    for (int plane = 0; plane < 2; plane++)
+      for (int link = 0; link < 4; link++) begin
+        set_link_state(plane, link, pulse - 1, pulse, LS_UNKNOWN);
+        set_link_state(plane, link, pulse + 1, MAX_FRAMES - 1, window_state(plane, link, pulse + 1, model_offset));
+      end
+
+    detected = pulse_nominal(pulse) + 1;
+    wait_cycle(detected - 4);
+    reg_read(REG_STATUS, value);
+    note($sformatf("OFFSET %0d: STATUS 0x%08h read at bit 40 %0d cycles after the locking edge", offset, value,
+                   spi_bit40_cycle - detected));
+    if (value[STATUS_LOCKED] !== 1'b1 || value[9:2] !== alive)
+      fail($sformatf("lock onto OFFSET %0d: STATUS locked %b, link alive %08b, expected %08b", offset,
+                     value[STATUS_LOCKED], value[9:2], alive));
   endtask
 
   // History window and hold-off under a threshold of 1 and a hold-off of 2. Links 0 and 2 are
@@ -1231,14 +1337,22 @@
     longint stop_tick;
     longint paused_before;
     int sample_pairs [8] = '{0, 7, 13, 19, 20, 27, 33, 39};
-    watchdog_frames = 15;
+    longint called;
+    int start_lead;
+    int command_length;
+    longint target;
+    string line;
+    watchdog_frames = 17;
     setup = default_setup();
     start_chip(setup);
     reg_write(REG_IRQ_EN, ALARM_DONE);
 
     // With traffic: receivers stop, the macros are tested, history and counters start again
     wait_frame_point(3, 3000);
+    called = now_cycle();
     run_bist(32'h1, 32'h0000_0006, ALARM_DONE, BIST_SHORTEST, BIST_LONGEST, "BIST with traffic", started, ended);
+    start_lead = int'(started - called);
+    command_length = int'(ended - started);
     /*verilator unroll_disable*/
     for (int plane = 0; plane < 2; plane++)
       plane_dies(plane, started, started + 64);
@@ -1324,14 +1438,58 @@
     selection_clear[12] = 2;
     wait_checked(11);
 
-    // A chip reset returns BIST_STATUS to 0 after a pass
-    disable_checks(12, MAX_FRAMES - 1);
+    // Every slot on plane A in frame 12, then forced to plane B after its first payload byte. The
+    // next command ends at counter 12 of frame 13, so the BIP words of that frame come during the
+    // freeze or the history clear and none is decided. The force applies all the same.
+    wait_frame_point(12, 100);
+    force_all(2'd1);
+    wait_frame_point(12, 3000);
+    force_all(2'd2);
+    target = frame_zero(13) + 12 - command_length - start_lead;
+    plane_dies(PLANE_A, target + start_lead - 2, target + start_lead + 64);
+    plane_dies(PLANE_B, target + start_lead - 2, target + start_lead + 64);
+    wait_cycle(target);
+    run_bist(32'h1, 32'h0000_0006, ALARM_DONE, BIST_SHORTEST, BIST_LONGEST, "BIST ending among the BIP reads",
+             started, ended);
+    line = $sformatf("BIST ended at counter %0d of frame 13, BIP reads within 18 cycles after it:", ended - frame_zero(13));
+    for (int k = 0; k < 20; k++)
+      if (read_cycle(k / 5, 13, 2 + k % 5) >= ended && read_cycle(k / 5, 13, 2 + k % 5) <= ended + 18)
+        line = {line, $sformatf(" %0d.%0d", k / 5, k % 5)};
+    note(line);
+    if (ended < frame_zero(13) + 4 || ended > frame_zero(13) + 20)
+      fail("BIST end missed the BIP reads of frame 13");
+    set_plane_state(PLANE_A, 14, MAX_FRAMES - 1, LS_ALIVE);
+    set_plane_state(PLANE_B, 14, MAX_FRAMES - 1, LS_ALIVE);
+    selection_clear[13] = 2;
+    monitor_cleared(ended);
+    wait_frame_point(13, 3000);
+    check_select(13, 20'hFFFFF, 20'hFFFFF);
+    wait_checked(13);
+
+    // A core reset clears BIST_STATUS whole, after a pass and after an INVERT run
+    disable_checks(14, MAX_FRAMES - 1);
     tx_clock_check = 1'b0;
     pulse_enable = 1'b0;
-    wait_frame_point(12, 1000);
+    wait_frame_point(14, 1000);
+    bist_status_core_reset("after a pass");
+    reg_write(REG_IRQ_EN, ALARM_DONE);
+    run_bist(32'h3, 32'h0000_0FFE, ALARM_DONE, BIST_SHORTEST, BIST_LONGEST, "BIST with INVERT after a core reset",
+             started, ended);
+    bist_status_core_reset("after an INVERT run");
+
+    // A chip reset returns BIST_STATUS to 0 after a pass
+    run_bist(32'h1, 32'h0000_0006, ALARM_DONE, BIST_SHORTEST, BIST_LONGEST, "BIST before a chip reset",
+             started, ended);
     pulse_reset(8);
     reg_expect(REG_BIST_STATUS, 32'h0, '1, "BIST_STATUS after a chip reset");
     check_shift_mode();
+  endtask
+
+  task automatic bist_status_core_reset(input string what);
+    reg_write(REG_CTRL, CTRL_CORE_RST);
+    reg_expect(REG_BIST_STATUS, 32'h0, '1, $sformatf("BIST_STATUS in a core reset %s", what));
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_BIST_STATUS, 32'h0, '1, $sformatf("BIST_STATUS after a core reset %s", what));
   endtask
 
   // Scan shift after a flush of zeros, 1,500 shifts per group against chains of about 730
