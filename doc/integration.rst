@@ -72,8 +72,9 @@ edge of its own clock (specification, Resets). A receive clock may therefore sta
 the release. A plane whose clock is absent stays in reset and is not alive, so every slot carries
 the other plane, and its receivers hunt and join on their own once the clock runs.
 
-The SPI slave accepts frames from the first core cycle after the reset ends. Software then brings
-the chip up as follows:
+The SPI slave accepts frames from the first core cycle after the reset ends. A frame whose
+``spi_cs_n`` fell while ``rst_n`` was low is ignored whole, so the master must hold ``spi_cs_n``
+high around the release. Software then brings the chip up as follows:
 
 1. Read ID to check the SPI connection.
 2. Write SEL_CFG, FORCE_LO, FORCE_HI, OFFSET and IRQ_EN as the card needs.
