@@ -839,7 +839,7 @@
     logic [7:0] alive [RELOCK_STEPS] = '{8'hFF, 8'hFF, 8'hEE, 8'hCC, 8'h88};
     logic [1:0] codes [20];
     logic [19:0] forced;
-    watchdog_frames = 12;
+    watchdog_frames = 14;
     setup = default_setup();
     setup.offset = 1351;
     setup.grid_offset = 0;
@@ -859,6 +859,19 @@
     relock_status(10, 16541, 8'h00);
     wait_frame_point(10, 2000);
     check_select(10, forced, 20'hFFFFF);
+
+    // Back to OFFSET 0, so that the next lock leaves the old count at 17,499. Every slot is forced to
+    // the other plane after frame 11's first payload bytes, and the lock then moves the counter to
+    // link 3's last reserved read, just before the first payload bytes. Only the jump arms the slots
+    // of links 0 to 2, and every slot must show its forced plane after its first payload byte.
+    relock_status(11, 0, 8'hFF);
+    for (int k = 0; k < 20; k++)
+      codes[k] = forced[k] ? 2'd1 : 2'd2;
+    wait_cycle(pulse_nominal(12) - 9000);
+    write_force(codes);
+    relock_status(12, FRAME_CYCLES - (4 * PAYLOAD_FIRST - 1), 8'h00);
+    wait_frame_point(12, 2000);
+    check_select(12, ~forced, 20'hFFFFF);
   endtask
 
   // Relock at a pulse with STATUS read 60 cycles after the locking edge. An OFFSET near 17,500 is
@@ -1341,6 +1354,7 @@
     int start_lead;
     int command_length;
     longint target;
+    longint release_bit0;
     string line;
     watchdog_frames = 17;
     setup = default_setup();
@@ -1449,6 +1463,17 @@
     plane_dies(PLANE_A, target + start_lead - 2, target + start_lead + 64);
     plane_dies(PLANE_B, target + start_lead - 2, target + start_lead + 64);
     wait_cycle(target);
+
+    // Slot 2.2 (k = 12) loses its force between its BIP read and link 2's first reserved read. The
+    // BIP byte arms the slot even though its word is not taken in, so the slot stays on plane B.
+    // Bit 0 of a write rises 384 cycles after the call, here at counter 24.
+    fork
+      begin
+        wait_frame_point(13, 24 - 384);
+        reg_write(REG_FORCE_LO, 32'hAAAA_AAAA & ~(32'h3 << 2 * 12));
+        release_bit0 = spi_bit0_cycle;
+      end
+    join_none
     run_bist(32'h1, 32'h0000_0006, ALARM_DONE, BIST_SHORTEST, BIST_LONGEST, "BIST ending among the BIP reads",
              started, ended);
     line = $sformatf("BIST ended at counter %0d of frame 13, BIP reads within 18 cycles after it:", ended - frame_zero(13));
@@ -1458,6 +1483,12 @@
     note(line);
     if (ended < frame_zero(13) + 4 || ended > frame_zero(13) + 20)
       fail("BIST end missed the BIP reads of frame 13");
+
+    // The write takes effect 3 to 5 cycles after bit 0 and the selector sees a tag 3 cycles after
+    // its read, so bit 0 must lie between 3 cycles after the BIP read and the reserved read
+    note($sformatf("FORCE_LO release of slot 2.2 at bit 0 in counter %0d of frame 13", release_bit0 - frame_zero(13)));
+    if (release_bit0 < read_cycle(2, 13, 4) + 3 || release_bit0 > read_cycle(2, 13, 7))
+      fail("FORCE_LO release missed the reads between the BIP byte and first reserved byte of slot 2.2");
     set_plane_state(PLANE_A, 14, MAX_FRAMES - 1, LS_ALIVE);
     set_plane_state(PLANE_B, 14, MAX_FRAMES - 1, LS_ALIVE);
     selection_clear[13] = 2;
