@@ -56,6 +56,7 @@ module dps_selector #(
   // Slot state, by link and slot
   logic [3:0][4:0]      slot_plane;
   logic [3:0][4:0]      slot_armed;
+  logic [3:0][4:0]      payload_plane;
   logic [3:0][4:0]      slot_committed;
   logic [3:0][4:0][3:0] slot_holdoff;
   logic [3:0][4:0][1:0] slot_force;
@@ -242,12 +243,18 @@ module dps_selector #(
       logic decide_here;
       logic arm_here;
       logic payload_here;
+      logic forced_now;
 
       assign slot_force[link][slot] = force_select[2 * INDEX +: 2];
       assign decide_here  = decide_valid & ~clear & (decide_link == 2'(link)) & (decide_slot == 3'(slot));
       assign arm_here     = count_jump | reserved_here | ((tag_kind == KIND_BIP) & (tag_link == 2'(link))
                                              & (tag_slot == 3'(slot)));
       assign payload_here = (tag_kind == KIND_PAYLOAD) & (tag_link == 2'(link)) & (tag_slot == 3'(slot));
+
+      // An armed slot's payload byte already takes the force, which covers a force that arrives,
+      // or a jump that lands, in the cycle before that byte
+      assign forced_now = slot_armed[link][slot] & ^slot_force[link][slot];
+      assign payload_plane[link][slot] = forced_now ? slot_force[link][slot][1] : slot_plane[link][slot];
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -258,13 +265,14 @@ module dps_selector #(
           slot_plane[link][slot] <= next_plane;
           slot_armed[link][slot] <= 1'b1;
         end else if (payload_here) begin
-          slot_committed[link][slot] <= slot_plane[link][slot];
+          slot_plane[link][slot]     <= payload_plane[link][slot];
+          slot_committed[link][slot] <= payload_plane[link][slot];
           slot_armed[link][slot]     <= count_jump;
         end else begin
           if (arm_here) begin
             slot_armed[link][slot] <= 1'b1;
           end
-          if (slot_armed[link][slot] && ^slot_force[link][slot]) begin
+          if (forced_now) begin
             slot_plane[link][slot] <= slot_force[link][slot][1];
           end
         end
@@ -292,7 +300,7 @@ module dps_selector #(
   logic [4:0] tagged_plane;
   logic       chosen_plane;
 
-  assign tagged_plane = slot_plane[tag_link];
+  assign tagged_plane = payload_plane[tag_link];
   assign chosen_plane = tagged_plane[tag_slot];
 
   always_ff @(posedge clk) begin

@@ -861,15 +861,15 @@
     check_select(10, forced, 20'hFFFFF);
 
     // Back to OFFSET 0, so that the next lock leaves the old count at 17,499. Every slot is forced to
-    // the other plane after frame 11's first payload bytes, and the lock then moves the counter to
-    // link 3's last reserved read, just before the first payload bytes. Only the jump arms the slots
-    // of links 0 to 2, and every slot must show its forced plane after its first payload byte.
+    // the other plane after frame 11's first payload bytes, and the lock then moves the counter onto
+    // slot 2.1's first payload byte, so that the first read of the new count is that byte. Only the
+    // jump arms the slots, and every slot must show its forced plane after its next payload byte.
     relock_status(11, 0, 8'hFF);
     for (int k = 0; k < 20; k++)
       codes[k] = forced[k] ? 2'd1 : 2'd2;
     wait_cycle(pulse_nominal(12) - 9000);
     write_force(codes);
-    relock_status(12, FRAME_CYCLES - (4 * PAYLOAD_FIRST - 1), 8'h00);
+    relock_status(12, FRAME_CYCLES - (4 * PAYLOAD_FIRST + 6), 8'h00);
     wait_frame_point(12, 2000);
     check_select(12, ~forced, 20'hFFFFF);
   endtask
