@@ -205,9 +205,8 @@ their plusargs (``test=NAME``).
 Surviving mutants
 =================
 
-Two mutants of the sign-off draw survive every bench run, in the release run (commit 91400fb) and
-again after the bench was made faster (run record *Bench time*). Neither can change a pin, so no
-test can kill them, and the RTL stays as it is. The argument for each follows.
+One mutant of the sign-off draw survives every bench run. It cannot change a pin, so no test can
+kill it, and the RTL stays as it is. The argument follows.
 
 Monitor SRAM read enable during a write. The mutant holds ``A_REN`` of the 64x64 macro at 1
 (``~write`` stuck at 1 in ``dps_sram_1p_64x64``). A write then also reads, and the macro's
@@ -226,17 +225,18 @@ two cycles after a read, when no other access has reached the macro:
 So a word put on ``A_DOUT`` by a write is overwritten by the next read before anything uses the
 register, and the mutant is equivalent.
 
-Aligner recheck after BIST. The mutant holds the BIST controller's clear at 0 in the recheck term of
-a link's drop condition (``check_fail | stalled | rx_reset[link] | quiesce | recheck`` in
-``dps_aligner``, link 2 in the draw). The controller ends every BIST command that raised quiesce by
-dropping quiesce and raising clear on the same edge (step 5 of the memory BIST sequence in the
-specification), and clear lasts one cycle. In the cycle in which recheck is high, quiesce was
-therefore high in the cycle before, and it has already made every link not alive and cleared every
-fresh bit. A link leaves the not-alive state only through a load, and a load needs the fresh bit,
-so in that cycle no link can move, with or without the recheck term, and no link-lost alarm can be
-raised. A core reset in between changes nothing, because it resets the controller and the aligner
-together. The recheck term of the drop condition can never act, and the mutant is equivalent for
-every link.
+Redundant guard
+===============
+
+The recheck term of a link's hold-down condition in the aligner
+(``stalled | rx_reset[link] | quiesce | recheck``) can never act. The controller ends every BIST
+command that raised quiesce by dropping quiesce and raising clear on the same edge (step 5 of the
+memory BIST sequence in the specification), and clear lasts one cycle. In the cycle in which
+recheck is high, quiesce was therefore high in the cycle before, and it has already made every link
+not alive and cleared every fresh bit. A link leaves the not-alive state only through a load, and a
+load needs the fresh bit, so in that cycle no link can move, with or without the recheck term, and
+no link-lost alarm can be raised. A core reset in between changes nothing, because it resets the
+controller and the aligner together.
 
 The term is kept as a second guard for the rule that no link is read after BIST until it has passed
 a byte-0 check on a frame start written after the march. Quiesce enforces that rule today, and
