@@ -79,7 +79,7 @@ $(CHECKS_BUILD)/reset_x/$(RTL_NAME)/conduit_dps.v: $(CHECK_RTL)
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/elaborate.log -p "read_liberty -lib $(word 1,$(TYP_LIBERTY)); \
 	  read_liberty -lib $(word 2,$(TYP_LIBERTY)); $(foreach lib,$(wordlist 3,4,$(TYP_LIBERTY)),read_liberty -lib $(lib);) \
-	  read_slang --top conduit_dps $(CHECK_RTL); proc; bwmuxmap; demuxmap; hierarchy -check -top conduit_dps; \
+	  read_slang --ignore-assertions --top conduit_dps $(CHECK_RTL); proc; bwmuxmap; demuxmap; hierarchy -check -top conduit_dps; \
 	  write_verilog -noattr $@"
 
 reset-x: $(if $(NETLIST),$(SIM_NETLIST),$(CHECKS_BUILD)/reset_x/$(RTL_NAME)/conduit_dps.v)

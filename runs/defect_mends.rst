@@ -119,6 +119,6 @@ Lines 99.75% and branches 98.9%, mutants 96.7% and 100% (control), and 24.9 s of
 the ten runs, with a layout run on ten of the machine's 15 cores beside it (15.2 s at commit
 fd84ad0 with the machine otherwise idle). Gate-level simulation of the ten runs on the synthesized
 netlist of commit 0af424b (the RTL of fd84ad0 before the assertion, which synthesis leaves out)
-passed; the gate-level runs on the final RTL are part of the release 1.2 run. ``make latency``
-gave 5, 6, 5, 6 after chip, core and output resets, and ``make reset-x`` passed with the last
-unknown output 11 cycles after reset, both on the aligner and formatter mend before it was merged.
+passed; the gate-level runs on the final RTL are part of the release 1.2 run. On the RTL of commit 758fdb5, ``make latency`` gave 5, 6, 5, 6 after chip, core and output resets,
+and ``make reset-x`` passed with the last unknown output 11 cycles after reset, once its RTL
+elaboration was told to leave the formatter's assertion out (Yosys reads no sampled-value function).
