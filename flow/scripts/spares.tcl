@@ -61,8 +61,9 @@ foreach {island pattern cut} $spare_islands {
 
 # An island is moved to the nearest spot, in 5 um steps, that keeps it off the macros, out of the
 # 20 um band along their edges that the pin registers take, and out of the channel blockages. The
-# band is taken 10 um wider here, since legalization can move a spare down or up a row or two.
-set band [ord::microns_to_dbu 30.0]
+# band is taken 20 um wider here, since legalization moves a spare a row or two and up to about
+# 11 um sideways where the island lands among placed cells.
+set band [ord::microns_to_dbu 40.0]
 set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
