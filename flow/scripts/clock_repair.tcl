@@ -10,6 +10,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+source $::env(FLOW_SCRIPTS)/clock_fanout.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 # Port budgets and generated clocks are taken again from the constraints, now that the tree
