@@ -184,6 +184,9 @@ foreach name $clock_removes {
     }
   }
   $inst setDoNotTouch 0
+  # The cell leaves the list of locked cells first. Its placement status set again after the
+  # destroy wrote into a freed instance, and the next filler placement then hung in dbInst::create.
+  set placed [lsearch -all -inline -not -exact $placed $inst]
   odb::dbInst_destroy $inst
   if {[$output_net getWire] ne "NULL"} {
     odb::dbWire_destroy [$output_net getWire]
@@ -336,10 +339,6 @@ foreach net [lsort -unique $touched] {
 }
 set before [wire_sizes]
 global_route -end_incremental
-
-# Fill cells go back before the detailed route. Placed after it, on a database that the routing
-# rounds below had changed, filler placement hung in the instance name lookup of dbInst::create.
-filler_placement $::env(FILL_CELLS)
 detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_drc.rpt -verbose 1
 
 # The router also reworks wires of nets that the ECO did not touch, and on a clock trunk net it
@@ -394,6 +393,7 @@ dict for {name entry} $kept {
 }
 utl::info FLW 989 "$restored of [dict size $kept] routed nets keep their wires as the first route left them."
 
+filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 utl::info FLW 995 [concat "$inserted delay cells on [dict size $wanted] outputs, [dict size $wanted_small]" \
