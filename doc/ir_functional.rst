@@ -9,7 +9,7 @@ straps (specification, Power). This report gives the static drop of both core ra
 functional peak, fed from the bond pads of those eight pads. The shift workload has a report of
 its own, and the two share the figures at 1.25 times the worse workload.
 
-The figures come from the release 1.1 run of ``make signoff`` at commit e5bd28c. The functional power
+The figures come from the release 1.2 run of ``make signoff`` at commit 907479e. The functional power
 and the drop at the workload's own power are the sign-off command's, from its ``power`` and ``ir``
 checks. The what-ifs that the command does not run (1.25 times the power, and a pad left
 unbonded) come from the project's own script, ``flow/scripts/report_shift_ir.tcl``, on the same
@@ -114,13 +114,13 @@ How the figures were made
      - input
    * - power by group, pins annotated
      - sign-off ``power`` check
-     - release 1.1 run, bench ``test=workload`` on the final netlist
+     - release 1.2 run, bench ``test=workload`` on the final netlist
    * - worst drop at the workload's own power, drop maps
      - sign-off ``ir`` check (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``)
-     - release 1.1 run, final database
+     - release 1.2 run, final database
    * - 1.25 times, pad currents, a pad left out
      - ``report_shift_ir.tcl`` (``make ir-runs``)
-     - release 1.1 final database, the ``power`` check's instance table
+     - release 1.2 final database, the ``power`` check's instance table
    * - tables and maps in this document
      - ``flow/scripts/ir_report.py`` (``make ir-report``)
      - the two above

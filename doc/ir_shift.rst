@@ -12,8 +12,8 @@ workload.
 The sign-off command analyses the functional workload alone, so every shift figure here comes from
 the project's own scripts, ``flow/scripts/report_shift_power.tcl`` for the power and
 ``flow/scripts/report_shift_ir.tcl`` for the grid. They ran on the final database and the scan
-flush activity of the release 1.1 run of ``make signoff`` at commit e5bd28c, at the script commit that
-each table names, which is e5bd28c as well.
+flush activity of the release 1.2 run of ``make signoff`` at commit 907479e, at the script commit that
+each table names, which is 907479e as well.
 
 Workload
 ========

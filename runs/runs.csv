@@ -40,3 +40,6 @@ clock branch trial 3 (root buffer for every delayed branch; rejected),global rou
 clock branch trial 4 (root buffer and chain beside the root for branches over 100 um; rejected),global route,,,,0,,,clock_branch_trial.rst
 clock branch trial 5 (root buffer of its own for branches over 100 um; chain at the branch),detailed route (ECO stage stopped in fill-cell placement; not kept),,,,0,0,,clock_branch_trial.rst
 clock branch trial 6 (trial 5 with balance tolerance 0.065 ns; 6 threads; rejected),global route,,,,0,,,clock_branch_trial.rst
+defect mends (signoff run --only lock design bench coverage mutants at 758fdb5),function checks (bench coverage mutants),,,,,,,defect_mends.rst
+release 1.2 first start (make signoff THREADS=10 at 758fdb5; hand-off stopped at the spare check; sign-off on its database failed electrical fanout),GDS,0.766,0.000,0.067 (all modes),0,0,626490,release_1_2.rst
+release 1.2 (make signoff at 03bec82 to the fill stage on 10 threads; from the ECO stage at 907479e on 12 threads),GDS sign-off own checks and documents (core skew missed),0.512,0.000,0.072 (all modes),0,0,626358,release_1_2.rst
