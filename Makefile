@@ -114,6 +114,8 @@ ECO_SETUP_FLOOR = 0.95
 # setup of release 1.0 (lead 0.187 ns at +0.982 ns), the ceiling its core skew (0.401 at 0.500)
 ECO_SRAM_LEAD_MIN = 0.19
 ECO_SRAM_LEAD_MAX = 0.40
+# No SRAM read clock ends more than the skew limit less this margin before the latest core register
+ECO_SKEW_MARGIN = 0.05
 # The output clock tree's leaf buffers, each of which drives one register beside it
 ECO_OUT_LEAF_CELL = sg13g2_buf_2
 ECO_CLOCK = $(BUILD)/objects/eco_clock_$(1).list
@@ -124,13 +126,14 @@ ECO_MODES = shift capture
 ECO_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 eco_pins = $(BUILD)/objects/eco_hold_$(1)_$(2).pins
 ECO_CLOCK_ENV = CORNERS=slow ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=1.12 \
-  ECO_SRAM_LEAD_MIN=$(ECO_SRAM_LEAD_MIN) ECO_SRAM_LEAD_MAX=$(ECO_SRAM_LEAD_MAX) ECO_OUT_LEAF_CELL=$(ECO_OUT_LEAF_CELL)
+  ECO_SRAM_LEAD_MIN=$(ECO_SRAM_LEAD_MIN) ECO_SRAM_LEAD_MAX=$(ECO_SRAM_LEAD_MAX) ECO_OUT_LEAF_CELL=$(ECO_OUT_LEAF_CELL) \
+  ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN)
 ECO_HOLD_ENV = CORNERS=fast ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=0.88 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SMALL_LIMIT=$(ECO_SMALL_LIMIT) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_INTERNAL_MARGIN=$(ECO_INTERNAL_MARGIN)
 ECO_SETUP_ENV = CORNERS=slow TEST_MODE=func ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CAP_SCALE=1.12
 
 $(ECO_HOLD): $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold_scan.tcl flow/scripts/eco_hold_apply.tcl \
-  flow/scripts/eco_clock_scan.tcl flow/sdc/shift.sdc flow/sdc/capture.sdc flow/sdc/func.sdc
+  flow/scripts/eco_clock_scan.tcl flow/scripts/clock_skew.tcl flow/sdc/shift.sdc flow/sdc/capture.sdc flow/sdc/func.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_scan.tcl $(ECO_CLOCK_ENV) \
 	  ECO_INPUT=5_3_fillcell.odb ECO_CLOCK=$(call ECO_CLOCK,before) RUN_LOG_NAME_STEM=5_4_eco_clock_scan > /dev/null
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_apply.tcl CORNERS=fast ECO_RCX_RULES=$(ECO_RCX_RULES) \
@@ -158,7 +161,7 @@ $(ECO_HOLD): $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold_scan.tcl flow/scr
 	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_scan.tcl $(ECO_CLOCK_ENV) \
 	  ECO_INPUT=5_route.odb ECO_CLOCK=$(call ECO_CLOCK,after) RUN_LOG_NAME_STEM=5_6_eco_clock_check > /dev/null
-	grep -h "FLW-099[1-6]\|FLW-098[4-8]\|FLW-103[0-9]" $(BUILD)/logs/5_4_eco_clock_*.log \
+	grep -h "FLW-099[1-6]\|FLW-098[4-8]\|FLW-103[0-9]\|FLW-097[12]" $(BUILD)/logs/5_4_eco_clock_*.log \
 	  $(BUILD)/logs/5_5_eco_*.log $(BUILD)/logs/5_6_eco_check_*.log $(BUILD)/logs/5_6_eco_clock_check.log
 	touch $@
 

@@ -83,6 +83,7 @@ export CLOCK_LEAF_BUFFER = sg13g2_buf_4
 export CLOCK_BALANCE_TOLERANCE = 0.05
 export CLOCK_SRAM_LEAD = 0.3
 export CLOCK_ROOT_LEAD = 0.4
+export CLOCK_SKEW_LIMIT = 0.6
 
 # Timing repair after the tree, with the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1

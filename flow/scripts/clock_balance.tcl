@@ -5,6 +5,8 @@
 # The SRAM clocks then lead the registers of their clock by CLOCK_SRAM_LEAD, and the phase
 # counter, which sits on the trunk root, is brought within CLOCK_ROOT_LEAD of the rest.
 
+source $::env(FLOW_SCRIPTS)/clock_skew.tcl
+
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -191,7 +193,8 @@ foreach root $tree_roots {
 }
 
 # SRAM clocks, each a gate output that drives macro pins alone. A macro leads the median of the
-# registers of its own clock.
+# registers of its own clock, but never by so much that it ends more than the skew limit, less
+# the tolerance, before the latest register of its domain.
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
   set loads [loads_of [output_net $gate]]
   set macro_pins 0
@@ -207,7 +210,10 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
   } else {
     set domain_median [median_arrival [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered]]
   }
-  set amount [expr {$domain_median - $::env(CLOCK_SRAM_LEAD) - [arrival [lindex $loads 0]]}]
+  set domain [expr {$clock eq "clk_core" ? {clk_core clk_out} : $clock}]
+  set skew_floor [expr {[dict get [domain_spread $domain] register_latest] - $::env(CLOCK_SKEW_LIMIT) + \
+    $::env(CLOCK_BALANCE_TOLERANCE)}]
+  set amount [expr {max($domain_median - $::env(CLOCK_SRAM_LEAD), $skew_floor) - [arrival [lindex $loads 0]]}]
   if {$amount > $::env(CLOCK_BALANCE_TOLERANCE)} {
     lassign [delay_branch $loads $amount] cells gained
     utl::info FLW 963 [format "%s: %d cells, %.3f of %.3f ns." [get_full_name $gate] $cells $gained $amount]
@@ -222,3 +228,5 @@ set phase_registers [get_pins -of_objects [get_cells u_core.u_clocking.shift_pha
 set amount [expr {$target - $::env(CLOCK_ROOT_LEAD) - [median_arrival $phase_registers]}]
 lassign [delay_branch $phase_registers $amount] cells gained
 utl::info FLW 964 [format "Phase counter: %d cells, %.3f of %.3f ns." $cells $gained $amount]
+
+report_skew "Tree balance" {clk_core clk_out {clk_core clk_out} rxa_clk rxb_clk}

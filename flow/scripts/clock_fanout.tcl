@@ -62,4 +62,9 @@ foreach inst [$block getInsts] {
   utl::info FLW 1040 "[$inst getName]: $count loads over $groups buffers."
 }
 utl::info FLW 1041 "$copies clock buffer copies for the fanout limit of $fanout_limit."
+
+# Skew as the clock report reads it, without the OCV derate
+source $::env(FLOW_SCRIPTS)/clock_skew.tcl
+unset_timing_derate
 estimate_parasitics -placement
+report_skew "Clock fanout" {clk_core clk_out {clk_core clk_out} rxa_clk rxb_clk}

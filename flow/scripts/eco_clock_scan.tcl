@@ -9,10 +9,18 @@
 # read setup, its ceiling the core skew. A macro below the floor loses one delay cell of its chain,
 # and one above the ceiling gains one, where the lead that this predicts lands inside the window.
 #
+# The window alone let a macro whose own read registers came out early run ahead of the domain's
+# latest register by more than the skew limit (release 1.2: 0.672 ns). So no macro may end earlier
+# than that register less the skew limit and ECO_SKEW_MARGIN, which covers the difference between
+# this extraction and the clock report's and the error of the predicted step. A macro that starts
+# below this bound gains a delay cell whatever its lead, and a cell is removed only where the
+# predicted arrival stays above it.
+#
 # The same script on the ECO's output reports the figures again; its edits are not applied.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/clock_skew.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 read_sdc $::env(FLOW_SDC_DIR)/func.sdc
 set_propagated_clock [all_clocks]
@@ -55,6 +63,14 @@ report_checks -group_path_count 1 > /dev/null
 set floor $::env(ECO_SRAM_LEAD_MIN)
 set ceiling $::env(ECO_SRAM_LEAD_MAX)
 set delay_cell $::env(CLOCK_DELAY_CELL)
+
+# Every SRAM read clock is a core clock leaf, and the output leaves count with the core's
+set domains {clk_core clk_out {clk_core clk_out} rxa_clk rxb_clk}
+report_skew "ECO clock scan of $::env(ECO_INPUT)" $domains
+set latest [dict get [domain_spread {clk_core clk_out}] register_latest]
+set skew_floor [expr {$latest - $::env(CLOCK_SKEW_LIMIT) + $::env(ECO_SKEW_MARGIN)}]
+utl::info FLW 1035 [format "Latest core or output register at %.3f ns, so no SRAM read clock before %.3f ns." \
+  $latest $skew_floor]
 
 # Registers that take a macro's read data, through the test bypass and any repair buffers (as the
 # clock report finds them)
@@ -124,13 +140,19 @@ foreach macro [[ord::get_db_block] getInsts] {
 
   set action none
   set predicted $lead
-  if {$lead < $floor && [llength $chain] >= 2} {
+  if {$macro_arrival < $skew_floor && [llength $chain]} {
+    set head [lindex $chain end]
+    set step [expr {[arrival [pin_of [$head findITerm X]]] - [arrival [pin_of [$head findITerm A]]]}]
+    set predicted [expr {$lead - $step}]
+    set action insert
+    puts $report "clock_insert [$head getName]/A [format %.3f $lead] [format %.3f $predicted]"
+  } elseif {$lead < $floor && [llength $chain] >= 2} {
     # The cell next to the gate goes, so that the chain's last and strongest cell still drives the
     # long wire to the macro
     set cell [lindex $chain end]
     set gain [expr {[arrival [pin_of [$cell findITerm X]]] - [arrival [pin_of [$cell findITerm A]]]}]
     set predicted [expr {$lead + $gain}]
-    if {$predicted <= $ceiling} {
+    if {$predicted <= $ceiling && $macro_arrival - $gain >= $skew_floor} {
       set action remove
       puts $report "clock_remove [$cell getName] [format %.3f $lead] [format %.3f $predicted]"
     }
@@ -148,10 +170,13 @@ foreach macro [[ord::get_db_block] getInsts] {
   if {$action ne "none"} {
     incr edits
   }
-  utl::info FLW 1031 [format "%s: %s lead %.3f ns over %d read registers, %d chain cells, %s%s" \
-    [$macro getName] [[$clock_iterm getMTerm] getName] $lead [llength $registers] [llength $chain] \
-    $action [expr {$action eq "none" ? "" : [format " (%.3f ns predicted)" $predicted]}]]
-  if {$action eq "none" && ($lead < $floor || $lead > $ceiling)} {
+  utl::info FLW 1031 [format "%s: %s at %.3f ns, lead %.3f ns over %d read registers, %d chain cells, %s%s" \
+    [$macro getName] [[$clock_iterm getMTerm] getName] $macro_arrival $lead [llength $registers] \
+    [llength $chain] $action [expr {$action eq "none" ? "" : [format " (%.3f ns predicted)" $predicted]}]]
+  if {$action eq "none" && $macro_arrival < $skew_floor} {
+    utl::warn FLW 1036 [format "%s: at %.3f ns, before %.3f ns, and no chain cell to delay it" \
+      [$macro getName] $macro_arrival $skew_floor]
+  } elseif {$action eq "none" && ($lead < $floor || $lead > $ceiling)} {
     utl::warn FLW 1032 [format "%s: lead %.3f ns outside %.2f to %.2f ns, and no chain cell brings it in" \
       [$macro getName] $lead $floor $ceiling]
   }
