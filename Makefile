@@ -161,7 +161,7 @@ $(ECO_HOLD): $(RESULTS)/5_3_fillcell.odb flow/scripts/eco_hold_scan.tcl flow/scr
 	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_scan.tcl $(ECO_CLOCK_ENV) \
 	  ECO_INPUT=5_route.odb ECO_CLOCK=$(call ECO_CLOCK,after) RUN_LOG_NAME_STEM=5_6_eco_clock_check > /dev/null
-	grep -h "FLW-099[1-6]\|FLW-098[4-8]\|FLW-103[0-9]\|FLW-097[12]" $(BUILD)/logs/5_4_eco_clock_*.log \
+	grep -h "FLW-099[1-6]\|FLW-098[4-8]\|FLW-103[0-9]\|FLW-104[3-6]" $(BUILD)/logs/5_4_eco_clock_*.log \
 	  $(BUILD)/logs/5_5_eco_*.log $(BUILD)/logs/5_6_eco_check_*.log $(BUILD)/logs/5_6_eco_clock_check.log
 	touch $@
 

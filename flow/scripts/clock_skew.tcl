@@ -38,7 +38,7 @@ proc domain_spread {clocks} {
     }
   }
   if {$register_latest eq ""} {
-    utl::error FLW 970 "No register on clock $clocks."
+    utl::error FLW 1042 "No register on clock $clocks."
   }
   set sinks [lsort -real -index 0 $sinks]
   return [dict create register_latest $register_latest \
@@ -51,11 +51,11 @@ proc report_skew {stage domains} {
   foreach clocks $domains {
     set spread [domain_spread $clocks]
     set skew [expr {[dict get $spread latest] - [dict get $spread earliest]}]
-    utl::info FLW 971 [format "%s: %s skew %.3f ns, latest %.3f ns at %s, earliest %.3f ns at %s." \
+    utl::info FLW 1043 [format "%s: %s skew %.3f ns, latest %.3f ns at %s, earliest %.3f ns at %s." \
       $stage [join $clocks +] $skew [dict get $spread latest] [dict get $spread latest_pin] [dict get $spread earliest] \
       [dict get $spread earliest_pin]]
     if {$skew > $::env(CLOCK_SKEW_LIMIT)} {
-      utl::warn FLW 972 [format "%s: %s skew %.3f ns over %.2f ns." $stage [join $clocks +] $skew $::env(CLOCK_SKEW_LIMIT)]
+      utl::warn FLW 1044 [format "%s: %s skew %.3f ns over %.2f ns." $stage [join $clocks +] $skew $::env(CLOCK_SKEW_LIMIT)]
     }
   }
 }

@@ -69,7 +69,7 @@ set domains {clk_core clk_out {clk_core clk_out} rxa_clk rxb_clk}
 report_skew "ECO clock scan of $::env(ECO_INPUT)" $domains
 set latest [dict get [domain_spread {clk_core clk_out}] register_latest]
 set skew_floor [expr {$latest - $::env(CLOCK_SKEW_LIMIT) + $::env(ECO_SKEW_MARGIN)}]
-utl::info FLW 1035 [format "Latest core or output register at %.3f ns, so no SRAM read clock before %.3f ns." \
+utl::info FLW 1045 [format "Latest core or output register at %.3f ns, so no SRAM read clock before %.3f ns." \
   $latest $skew_floor]
 
 # Registers that take a macro's read data, through the test bypass and any repair buffers (as the
@@ -174,10 +174,10 @@ foreach macro [[ord::get_db_block] getInsts] {
     [$macro getName] [[$clock_iterm getMTerm] getName] $macro_arrival $lead [llength $registers] \
     [llength $chain] $action [expr {$action eq "none" ? "" : [format " (%.3f ns predicted)" $predicted]}]]
   if {$action eq "none" && $macro_arrival < $skew_floor} {
-    utl::warn FLW 1036 [format "%s: at %.3f ns, before %.3f ns, and no chain cell to delay it" \
+    utl::warn FLW 1046 [format "%s: at %.3f ns, before %.3f ns, and no chain cell to delay it" \
       [$macro getName] $macro_arrival $skew_floor]
   } elseif {$action eq "none" && ($lead < $floor || $lead > $ceiling)} {
-    utl::warn FLW 1032 [format "%s: lead %.3f ns outside %.2f to %.2f ns, and no chain cell brings it in" \
+    utl::warn FLW 1032 [format "%s: lead %.3f ns outside %.2f to %.2f ns, and no chain edit brings it in without leaving the skew bound" \
       [$macro getName] $lead $floor $ceiling]
   }
 }
