@@ -12,8 +12,8 @@ workload.
 The sign-off command analyses the functional workload alone, so every shift figure here comes from
 the project's own scripts, ``flow/scripts/report_shift_power.tcl`` for the power and
 ``flow/scripts/report_shift_ir.tcl`` for the grid. They ran on the final database and the scan
-flush activity of the release 1.2 run of ``make signoff`` at commit 907479e, at the script commit that
-each table names, which is 907479e as well.
+flush activity of the release 1.3 run of ``make signoff`` at commit 02744e2, at the script commit that
+each table names, which is 02744e2 as well.
 
 Workload
 ========
@@ -52,15 +52,15 @@ pad pair that feeds the worst drop.
 In shift the current gathers in the selector region in the middle of the core, which holds about
 half of the registers, while the SRAMs rest. Both rails drop most there, and the drop falls off
 toward the east and west pads, which deliver about four fifths of the current (see the pad
-currents below). As in the functional analysis, the worst terminal of each rail sits on a piece of
-Metal1 rail that reads above the rows around it, and both are large clock buffers. In the release
-1.1 run no sliver lies between either of them and its via stack (see the functional report), so we
+currents below). As in the functional analysis, the worst terminal of each rail is a clock buffer.
+The sliver check of the functional report was not repeated on the release 1.3 database, so we
 report the solver's figure as it stands.
 
-In the release 1.1 run the worst VDD terminal is a clock buffer of the selector's bank 1, just
-south-east of the core centre, and the east pair feeds it, with the west pair behind it. The worst
-VSS terminal is a clock buffer of bank 2, further to the south-east, and the east pair again
-delivers the largest share of its current.
+In the release 1.3 run the worst VDD terminal is the second buffer of the core clock trunk
+(``sg13g2_buf_8``), south-west of the core centre and 7 um from the link 1 buffer's SRAM, and the
+west pair feeds it, with the east pair close behind. The worst VSS terminal is a clock buffer
+(``sg13g2_buf_16``) of the slot clock of bank 3, slot 2, in the selector south-east of the core
+centre, and the east pair delivers the largest share of its current.
 
 At 1.25 times the worse workload
 ================================
@@ -82,8 +82,9 @@ VDD analysis and its VSS pad left out of the VSS analysis.
 
 .. include:: ir/shift_pads.rst
 
-In the release 1.1 run the east pair carries the most current on both rails, as in the functional
-workload, and losing one of its pads still leaves both rails far inside the limit.
+In the release 1.3 run the east pair carries the most current on both rails (42% of VDD and 43% of
+VSS), as in the functional workload. Without its VDD or VSS pad the worst terminal of that rail
+moves east and drops by 0.84 and 0.79 mV more, which leaves both rails far inside the limit.
 
 What is left out
 ================
@@ -117,10 +118,10 @@ How the figures were made
      - release final database, the dump above
    * - worst drop, drop maps, 1.25 times, pad currents, a pad left out
      - ``report_shift_ir.tcl`` (the same targets)
-     - release 1.1 final database, the instance power above
+     - release 1.3 final database, the instance power above
    * - functional figures in the shared table
      - sign-off ``power`` and ``ir`` checks
-     - release 1.1 run
+     - release 1.3 run
    * - tables and maps in this document
      - ``flow/scripts/ir_report.py`` (``make ir-report``)
      - the runs above

@@ -603,17 +603,32 @@ read-clock leads lay between 0.15 and 0.44 ns, and the output clock tree's leaf-
 ended about 0.15 ns after the others. The ECO on the routed database therefore measures both at
 the slow corner on extracted parasitics, before it scans for hold, and trims them:
 
-* Each SRAM read-clock lead is brought within 0.19 to 0.40 ns: below, the delay cell next to the
-  clock gate leaves the SRAM's chain, and above, one more goes in front of the chain, where the
-  predicted lead lands inside the window. The floor is the lead at which release 1.0 had its SRAM
-  read setup (+0.982 ns at 0.187 ns of lead), the ceiling the one at which it had its core skew
-  (0.500 ns at 0.401 ns).
+* No SRAM read clock may end more than 0.55 ns before the latest core or ``clk_out`` register,
+  which is the skew limit less 0.05 ns for the difference between this extraction and the clock
+  report's and for the error of a predicted step. An SRAM clock that starts earlier gets one delay
+  cell in front of its chain, whatever its lead.
+* Inside that bound, each SRAM read-clock lead is brought within 0.19 to 0.40 ns: below, the delay
+  cell next to the clock gate leaves the SRAM's chain, and above, one more goes in front of the
+  chain, where the predicted lead lands inside the window and the predicted arrival inside the
+  bound. The floor is the lead at which release 1.0 had its SRAM read setup (+0.982 ns at 0.187 ns
+  of lead), the ceiling the one at which it had its core skew (0.500 ns at 0.401 ns). The bound
+  comes first, so a lead can stay a little under the floor, which costs the read path about as
+  much setup as it falls short.
 * The output clock tree's leaf buffers, each of which drives one nibble register beside it, become
   the smallest clock buffer (``sg13g2_buf_2``), which loads the long upper net half as much as the
   tree step's ``sg13g2_buf_4``.
 
 The hold scans of the test modes then run on the trimmed database, so that the outputs and register
 pins that the trim moved get their cells in the same stage.
+
+The tree step's SRAM lead takes the same bound against the latest register of its domain, with the
+balance tolerance (0.05 ns) as its margin. The fanout split, the tree balance and both ECO clock
+scans log the skew of each domain as the clock report takes it (``FLW-1043``, and ``FLW-1044``
+over the limit), on the placement estimate at the tree and on extracted parasitics in the ECO. The
+figure after the fanout split comes before the gated trees are balanced, so it reads high. Only
+the routed figure is held to the limit, because the estimate is far from it: in the release 1.3
+run the tree balance read 0.586 ns for ``clk_core`` and 0.613 ns for ``rxa_clk``, and the clock
+report 0.529 and 0.298 ns on the final database.
 
 Test
 ====

@@ -43,3 +43,6 @@ clock branch trial 6 (trial 5 with balance tolerance 0.065 ns; 6 threads; reject
 defect mends (signoff run --only lock design bench coverage mutants at 758fdb5),function checks (bench coverage mutants),,,,,,,defect_mends.rst
 release 1.2 first start (make signoff THREADS=10 at 758fdb5; hand-off stopped at the spare check; sign-off on its database failed electrical fanout),GDS,0.766,0.000,0.067 (all modes),0,0,626490,release_1_2.rst
 release 1.2 (make signoff at 03bec82 to the fill stage on 10 threads; from the ECO stage at 907479e on 12 threads),GDS sign-off own checks and documents (core skew missed),0.512,0.000,0.072 (all modes),0,0,626358,release_1_2.rst
+release 1.3 ECO trial (ECO stage at 70bffb6 on the release 1.2 build's fill-stage database; 4 threads),ECO stage and clock report (core skew 0.529 ns),,,0.072 (test modes; ECO scan),,,,release_1_3.rst
+release 1.3 first start (make signoff at 70bffb6; stopped in detailed routing for message numbers),global route,,,,,,,release_1_3.rst
+release 1.3 (make signoff at 02744e2 on 10 threads),GDS sign-off own checks and documents,0.517,0.000,0.072 (all modes),0,0,626422,release_1_3.rst

@@ -9,12 +9,12 @@
 # read setup, its ceiling the core skew. A macro below the floor loses one delay cell of its chain,
 # and one above the ceiling gains one, where the lead that this predicts lands inside the window.
 #
-# The window alone let a macro whose own read registers came out early run ahead of the domain's
-# latest register by more than the skew limit (release 1.2: 0.672 ns). So no macro may end earlier
-# than that register less the skew limit and ECO_SKEW_MARGIN, which covers the difference between
-# this extraction and the clock report's and the error of the predicted step. A macro that starts
-# below this bound gains a delay cell whatever its lead, and a cell is removed only where the
-# predicted arrival stays above it.
+# The window alone lets a macro whose own read registers come out early run ahead of the domain's
+# latest register by more than the skew limit. So no macro may end earlier than that register less
+# the skew limit and ECO_SKEW_MARGIN, which covers the difference between this extraction and the
+# clock report's and the error of the predicted step. A macro that starts below this bound gains a
+# delay cell whatever its lead, and a cell is removed only where the predicted arrival stays above
+# it.
 #
 # The same script on the ECO's output reports the figures again; its edits are not applied.
 

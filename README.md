@@ -8,88 +8,71 @@ IHP SG13G2 with a 140 MHz core clock, nine SRAM macros and about 26,000 placed c
 pad-limited ring of 73 pads (2,160 um square), with full scan in four staggered shift groups and
 memory BIST.
 
-![Routed chip of release 1.2, with seal ring and fill](runs/img/layout.png)
+![Routed chip of release 1.3, with seal ring and fill](runs/img/layout.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 907479e. The release 1.2 run (`runs/release_1_2.rst`), `make signoff
-RUN_NAME="release 1.2"` in a fresh clone, rebuilt the chip from the RTL to a routed, filled and
+Release 1.3 is commit 02744e2. The release 1.3 run (`runs/release_1_3.rst`), `make signoff
+RUN_NAME="release 1.3"` in a fresh clone, rebuilt the chip from the RTL to a routed, filled and
 sealed GDS, wrote the hand-off views, ran `signoff run`, every check of the project's own and
-`make docs`. It ran to the fill stage at commit 03bec82 and went on from the ECO stage at the
-release commit, once the ECO script was mended; the stages before it are the same at both
-commits. The picture above is that run's GDS.
+`make docs`, at that commit and without a stop. The picture above is that run's GDS.
 
-Release 1.2 mends five defects of the RTL that were found at the chip's pins, each with a bench
-test that fails on the release 1.1 RTL and passes now (`runs/defect_mends.rst`):
-
-- After a lock that moves the frame counter, every link now reloads at its next byte-0 read, the
-  first read of the new count included. Links whose byte-0 read came in the first cycles of the
-  new count used to stay down for a whole frame.
-- A forced slot takes its forced plane at its next first payload byte also when its BIP word made
-  no decision (freeze, history clear or a counter jump), and when a lock lands on that byte.
-- An SPI frame whose `spi_cs_n` falls while the chip is in reset is ignored whole. Its tail used to
-  be taken after the release and could write a register.
-- A core reset clears BIST_STATUS whole. It used to leave the done bit without its result.
-- The formatter loads its byte registers only at core edges at which `clk_out` does not rise,
-  after every reset and every lock as well, so a zero-delay simulation shows what the chip sends.
-
-The specification and the interface were corrected with them, and the flow gained three repairs
-that the release run needed: spare islands keep 40 um from the SRAMs before legalization, a clock
-buffer over the kit's fanout of 8 has its loads split with copies of itself, and the ECO stage no
-longer sets the placement status of a clock chain cell it has destroyed, which had made its fill
-placement hang. The clock trim
-and hold scans of the ECO stage, the scan enable tree and the spare islands are those of release
-1.1 (`runs/release_1_1.rst`).
+Release 1.3 changes the clock edits of the flow and nothing else, so that the core clock skew
+stays inside the specification's 0.6 ns. The ECO stage's clock trim now keeps every SRAM read
+clock within the skew limit less 0.05 ns of the latest core or `clk_out` register, and the tree
+step's SRAM lead takes the same bound. The fanout split, the tree balance and the ECO's clock
+scans log the skew of every domain as the clock report measures it. The RTL and the stages up to
+the routed and filled database are those of release 1.2, which mended five RTL defects found at
+the chip's pins (`runs/defect_mends.rst`, `runs/release_1_2.rst`). Every ECO script in the tree
+runs in the ECO stage of `make route`, and none is kept for an earlier layout.
 
 **The design is not signed off.** Sign-off ended `SIGNOFF OPEN` with one open item, the routing
 check's top-layer item, which counts the 61 signal ports, and these are the bond pads that the kit
 draws on TopMetal2. That item is a fault of the command on a padded die (`signoff/pending`), and
-`make check-top-layer` stands in for it and passes. Every other check of sign-off passed. One
-check of the project's own failed: the core clock domain's skew is 0.672 ns against the
-specification's 0.6 ns (`signoff/pending`, known weaknesses below). `signoff run --release` was
-not run on this database.
+`make check-top-layer` stands in for it and passes. Every other check of sign-off and every check
+of the project's own passed. `signoff run --release` was not run on this database.
 
-Release 1.1 (commit e5bd28c, `runs/release_1_1.rst`) is the previous release. Its commit is
+Release 1.2 (commit 907479e, `runs/release_1_2.rst`) is the previous release. Its commit is
 unchanged, and it was not rebuilt for this release.
 
 ## Targets and results
 
-Every figure comes from the release 1.2 run at commit 907479e unless the table names another run.
+Every figure comes from the release 1.3 run at commit 02744e2 unless the table names another run.
 The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, `bytes_per_cycle` of the workload | 1.0 | 1.0 | release 1.2 (sign-off bench) |
-| setup, `func` and `bist`, slow corner, extracted | 0 ns | +0.637 ns register to register (the read that the lock cycle issues); +0.512 ns on the `spi_miso` output | release 1.2 |
-| setup, `shift` and `capture`, slow corner | 0 ns | +6.587 and +6.617 ns (capture: `scan_en` through the scan-out mux) | release 1.2 |
-| hold, `func` and `bist`, slow and fast | 0 ns | +0.268 and +0.072 ns | release 1.2 |
-| hold, `shift`, slow and fast | 0 ns | +0.268 and +0.072 ns; tester's output hold +0.241 ns (`irq`, fast) | release 1.2 |
-| hold, `capture`, slow and fast | 0 ns | +0.268 and +0.072 ns; tester's output hold +0.463 ns (fast) | release 1.2 |
-| scan enable in capture, slow and fast | 0 ns; settled before the first strobe at 40 ns | setup +6.617 and +14.283 ns, hold +1.258 and +1.902 ns; scan-out pads settled 18.8 and 11.5 ns after the capture edge | release 1.2 (`make report-scan-enable`, sign-off parasitics) |
-| scan enable tree | five levels for the kit's fanout of 8 | 961 buffers, five levels; insertion 1.741 to 2.470 ns (slow) and 0.697 to 1.027 ns (fast) from the pin | release 1.2 (`make report-scan-enable`) |
-| spare cells | every island of the plan, tied, off chains and clocks | 280 spares in 20 islands, every input tied, every spare and tie `dont_touch` | release 1.2 (`make check-spares`) |
-| slew, capacitance, fanout | the kit's limits | met at every corner | release 1.2 (sign-off `electrical`) |
-| held nets (`test_mode`, `scan_en`, BIST and group enables) | the kit's limits, antenna diodes aside | 1,039 nets within their limits at the three corners | release 1.2 (`make report-held-nets`) |
-| core clock insertion from the pad | 3.5 ns | 2.72 ns (sign-off, `shift_clk1`) | release 1.2 |
-| skew per domain, over the sinks that exchange data | 0.6 ns | **core 0.672 ns, not met**; rxa 0.298, rxb 0.330, out 0.146 | release 1.2 (`make report-clocks`) |
-| skew per shift group | 0.6 ns | 0.380, 0.495, 0.366 and 0.317 ns | release 1.2 (`make report-clocks`) |
-| SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.143 to 0.382 ns | release 1.2 (`make report-clocks`) |
-| port skew, clock pin slew | 0.5 ns (1.5 ns in the test modes), 150 ps | 0.090 ns in `func`, 0.305 ns in `capture`; 96 ps | release 1.2 (sign-off `clocks`) |
-| hold buffers | 8% of cell area | 4.94% (1,916 cells) | release 1.2 (`make report-hold`) |
-| static drop, functional workload, per rail | 1.6% at its own power | VDD 0.340% (4.07 mV), VSS 0.312% (3.75 mV) at 94.1 mW (52.3 mW in the pads) | release 1.2 (sign-off `ir`) |
-| static drop at 1.25 times the worse workload (functional) | 2% | VDD 0.424%, VSS 0.390% (scaled, and confirmed by a re-run of the shift IR script) | release 1.2 (`make docs`, IR what-if runs) |
-| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.149% (1.79 mV), VSS 0.139% (1.67 mV) at 19.2 mW in the core | release 1.2 (`make report-shift-ir`) |
-| scan chains | 8, within 5% of the mean | 8 chains of 720 to 743 registers; flush passes with 2 captures and every `scan_en` change inside the capture timing | release 1.2 (`make scan-flush`) |
-| latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | release 1.2 (`make latency`) |
-| memory BIST on the netlist, links active | all nine SRAMs | pass, fail when inverted, and a silent plane times out | release 1.2 (`make netlist-bist`) |
-| test procedure followed by both netlist benches | every check | 146 checks passed | release 1.2 (`make procedure-check`) |
-| router violations, DRC with fill and density, LVS | 0, clean, clean | 0, clean, clean | release 1.2 |
-| signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or patch above Metal5 outside the pads (178,688 segments) | release 1.2 (`make check-top-layer`) |
-| pad sides and order | as the pad ring table | 73 pads on their sides, in order and at their slot offsets | release 1.2 (`make check-pins`) |
-| gate-level bench, equivalence, crossings, antennas | pass | pass on the final netlist, spares included | release 1.2 |
-| mutants | 85% and 70% | 96.7% and 100% (the one survivor equivalent) | release 1.2 |
-| coverage | 90% lines and branches | 99.75% and 98.9% | release 1.2 |
-| bench time | 40 s | 16.1 s | release 1.2 (sign-off `rtl_simulation_s`) |
+| throughput, `bytes_per_cycle` of the workload | 1.0 | 1.0 | release 1.3 (sign-off bench) |
+| setup, `func` and `bist`, slow corner, extracted | 0 ns | +0.637 ns register to register (the read that the lock cycle issues); +0.517 ns on the `spi_miso` output | release 1.3 |
+| setup, `shift` and `capture`, slow corner | 0 ns | +6.587 and +6.627 ns (capture: `scan_en` through the scan-out mux) | release 1.3 |
+| hold, `func` and `bist`, slow and fast | 0 ns | +0.268 and +0.072 ns | release 1.3 |
+| hold, `shift`, slow and fast | 0 ns | +0.268 and +0.072 ns; tester's output hold +0.241 ns (fast) | release 1.3 |
+| hold, `capture`, slow and fast | 0 ns | +0.268 and +0.072 ns; tester's output hold +0.461 ns (fast) | release 1.3 |
+| scan enable in capture, slow and fast | 0 ns; settled before the first strobe at 40 ns | setup +6.627 and +14.286 ns, hold +1.263 and +1.905 ns; scan-out pads settled 18.8 and 11.5 ns after the capture edge | release 1.3 (`make report-scan-enable`, sign-off parasitics) |
+| scan enable tree | five levels for the kit's fanout of 8 | 961 buffers, five levels; insertion 1.741 to 2.470 ns (slow) and 0.697 to 1.027 ns (fast) from the pin | release 1.3 (`make report-scan-enable`) |
+| spare cells | every island of the plan, tied, off chains and clocks | 280 spares in 20 islands, every input tied, every spare and tie `dont_touch` | release 1.3 (`make check-spares`) |
+| slew, capacitance, fanout | the kit's limits | met at every corner | release 1.3 (sign-off `electrical`) |
+| held nets (`test_mode`, `scan_en`, BIST and group enables) | the kit's limits, antenna diodes aside | 1,039 nets within their limits at the three corners | release 1.3 (`make report-held-nets`) |
+| core clock insertion from the pad | 3.5 ns | 2.71 ns (sign-off, `shift_clk1`) | release 1.3 |
+| skew per domain, over the sinks that exchange data | 0.6 ns | core 0.529 ns (0.531 ns with the `clk_out` leaves); rxa 0.298, rxb 0.330, out 0.147 | release 1.3 (`make report-clocks`) |
+| skew per shift group | 0.6 ns | 0.380, 0.495, 0.367 and 0.317 ns | release 1.3 (`make report-clocks`) |
+| SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.041 to 0.249 ns | release 1.3 (`make report-clocks`) |
+| port skew, clock pin slew | 0.5 ns (1.5 ns in the test modes), 150 ps | 0.090 ns in `func`, 0.305 ns in `capture`; 96 ps | release 1.3 (sign-off `clocks`) |
+| hold buffers | 8% of cell area | 4.94% (1,916 cells) | release 1.3 (`make report-hold`) |
+| static drop, functional workload, per rail | 1.6% at its own power | VDD 0.340% (4.08 mV), VSS 0.312% (3.75 mV) at 94.1 mW (52.3 mW in the pads) | release 1.3 (sign-off `ir`) |
+| static drop at 1.25 times the worse workload (functional) | 2% | VDD 0.425%, VSS 0.390% (scaled, and confirmed by a re-run of the shift IR script) | release 1.3 (`make docs`, IR what-if runs) |
+| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.149% (1.78 mV), VSS 0.139% (1.67 mV) at 19.2 mW in the core | release 1.3 (`make report-shift-ir`) |
+| scan chains | 8, within 5% of the mean | 8 chains of 720 to 743 registers; flush passes with 2 captures and every `scan_en` change inside the capture timing | release 1.3 (`make scan-flush`) |
+| latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | release 1.3 (`make latency`) |
+| memory BIST on the netlist, links active | all nine SRAMs | pass, fail when inverted, and a silent plane times out | release 1.3 (`make netlist-bist`) |
+| test procedure followed by both netlist benches | every check | 146 checks passed | release 1.3 (`make procedure-check`) |
+| router violations, DRC with fill and density, LVS | 0, clean, clean | 0, clean, clean | release 1.3 |
+| signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or patch above Metal5 outside the pads (178,693 segments) | release 1.3 (`make check-top-layer`) |
+| pad sides and order | as the pad ring table | 73 pads on their sides, in order and at their slot offsets | release 1.3 (`make check-pins`) |
+| gate-level bench, equivalence, crossings, antennas | pass | pass on the final netlist, spares included | release 1.3 |
+| mutants | 85% and 70% | 96.7% and 100% (the one survivor equivalent) | release 1.3 |
+| coverage | 90% lines and branches | 99.75% and 98.9% | release 1.3 |
+| bench time | 40 s | 19.3 s | release 1.3 (sign-off `rtl_simulation_s`) |
 
 ## Repository
 
@@ -151,12 +134,11 @@ Every pad's side, slot offset, function and test function stand once, in `flow/p
 pad script places the ring from it, `make pin-list` takes the functions from it, and
 `make check-pins` holds the pin list of the database to it.
 
-The release 1.2 run took 23 minutes from synthesis to the fill stage on ten threads, and 55
-minutes from the ECO stage through the GDS, `make handoff` and `signoff run` on twelve, on a
-machine of 15 cores; `make checks` and `make docs` followed (`runs/release_1_2.rst`). `make docs`
-writes the procedure figures, the pinout and the IR reports' tables and maps into `doc/` with the
-run's name (`RUN_NAME`) and commit, and a release's record commits them; in this run they named
-907479e.
+The release 1.3 run took 91 minutes on ten threads of a 15-core machine: 25 from synthesis to the
+fill stage, 28 for the ECO stage and the GDS, 5 for `make handoff`, 25 for `signoff run` and 8 for
+`make checks` and `make docs` (`runs/release_1_3.rst`). `make docs` writes the procedure figures,
+the pinout and the IR reports' tables and maps into `doc/` with the run's name (`RUN_NAME`) and
+commit, and a release's record commits them; in this run they named 02744e2.
 
 ## RTL freeze
 
@@ -167,36 +149,44 @@ The RTL was frozen after the reset synchronizer fix found by the scan flush
 
 ## Status
 
-Release 1.2 is not signed off. The one open item of sign-off is the top-layer item of its routing
-check, a fault of the command on a padded die, and one check of the project's own misses its
-target: core clock skew 0.672 ns against 0.6 ns. Both stand in `signoff/pending` with their
-reasons. Every other check of the project's own passed on the release 1.2 database. The bench has
-no open item (`tb/pending` is absent).
+Release 1.3 is not signed off. The one open item of sign-off is the top-layer item of its routing
+check, a fault of the command on a padded die, which stands in `signoff/pending` with its reason.
+Every check of the project's own passed on the release 1.3 database. The bench has no open item
+(`tb/pending` is absent).
 
-The ten bench runs took 16.1 s of CPU in the release 1.2 run against the 40 s budget in
+The ten bench runs took 19.3 s of CPU in the release 1.3 run against the 40 s budget in
 `design.json` (run record *Bench time*). The one surviving mutant is equivalent, as the design
 review argues under *Surviving mutants*.
 
-Known weaknesses of release 1.2, each written down in its run record:
+Known weaknesses of release 1.3, each written down in its run record:
 
-- Core clock skew is 0.672 ns, over the specification's 0.6 ns: the ECO stage's clock trim moved
-  link 2's SRAM read clock to 1.993 ns for a lead of 0.365 ns over its own read registers, while
-  the latest core register, in the selector, sits at 2.665 ns. The trim bounds each SRAM clock
-  against its own registers only (`runs/release_1_2.rst`).
-- Functional setup at the output pins is smaller than in release 1.1: `spi_miso` +0.512 ns against +0.992 ns on `tx_link1[3]` before, and the worst register-to-register path, now the read that the lock cycle issues for the new count, is +0.637 ns against +1.010 ns. Every figure is
-  inside its limit, and the ECO stage's bound on small buffers keeps `irq` and `spi_miso` as they
-  are.
+- The latest core register is a selector `total` register at 2.661 ns that the tree step gave a
+  leaf buffer of its own, 0.13 ns after the bulk of the core registers. With the skew bound it
+  sets how early the SRAM read clocks may run, so six of them keep leads of 0.163 to 0.187 ns,
+  under the ECO trim's 0.19 ns floor, and the least setup of an SRAM read path is +0.866 ns
+  against +0.949 ns in release 1.2. Core skew has 0.07 ns to spare (`runs/release_1_3.rst`).
+- Against release 1.2, four figures moved by 1 fs to 2 ps with the new clock edits: the tester's
+  capture output hold (+0.463 to +0.461 ns), shift setup at the fast corner, the hold slack of
+  every mode (+0.0717 ns, 1 fs less) and the functional drop at 1.25 times on VDD (0.424% to
+  0.425%). Each stays far inside its limit.
+- Functional setup at the output pins is smaller than in release 1.1: `spi_miso` +0.517 ns against
+  +0.992 ns on `tx_link1[3]` before, and the worst register-to-register path, the read that the
+  lock cycle issues for the new count, is +0.637 ns against +1.010 ns. Every figure is inside its
+  limit, and the ECO stage's bound on small buffers keeps `irq` and `spi_miso` as they are.
 - Capture mode times the scan-out path against a strobe 30 ns after the edge, 10 ns earlier than
-  the tester's first strobe at 40 ns, so the path holds 6.6 ns of slack at the slow
-  corner on the stricter figure.
-- The spare islands follow the median of their units' registers, now at least 40 um from the
-  SRAMs before legalization. The aligner's per-link logic and the formatter's output registers
-  still reach a few hundred um from their nearest island, and no check measures that distance
-  (design review R21).
+  the tester's first strobe at 40 ns, so the path holds 6.6 ns of slack at the slow corner on the
+  stricter figure.
+- The spare islands follow the median of their units' registers, at least 40 um from the SRAMs
+  before legalization. The aligner's per-link logic and the formatter's output registers still
+  reach a few hundred um from their nearest island, and no check measures that distance (design
+  review R21).
 - CTS does not bound the fanout of its branching buffers. The flow splits any clock buffer over
   the kit's fanout of 8 after the tree is built (two in this run), which takes a copy of the
   buffer and not a balanced subtree; the balance step and the clock report then see the result.
-- Hold in `capture` at the fast corner is +0.072 ns, near the 0.05 ns that the ECO stage
-  keeps on register pins. The placement estimate at the tree misjudges these cross-domain paths by
-  up to 0.14 ns either way, so the last step rests on the ECO's extracted figures
+- Hold in every mode at the fast corner is +0.072 ns, near the 0.05 ns that the ECO stage keeps
+  on register pins. The placement estimate at the tree misjudges these cross-domain paths by up
+  to 0.14 ns either way, so the last step rests on the ECO's extracted figures
   (`runs/closure.rst`).
+- The skew that the tree step logs on the placement estimate is far from the routed figure
+  (0.613 ns for `rxa_clk` at the tree, 0.298 ns routed), so only the ECO's bound and the clock
+  report hold the limit.
