@@ -80,9 +80,10 @@ The routed ``rxa_clk`` skew is 0.298 ns, so the estimate at the tree is only log
 The ECO stage
 -------------
 
-The clock round left seven SRAM chains alone, which the bound forbade it to shorten, put a delay
-cell in front of link 4's chain, which started 0.019 ns before the bound, and took one out of the
-monitor's chain, whose lead was 0.044 ns. The output leaf buffers and the hold round were as in
+The clock round left seven SRAM chains alone, six of which the bound kept from being shortened
+(link 6's lead of 0.192 ns needed no edit), put a delay cell in front of link 4's chain, which
+started 0.019 ns before the bound, and took one out of the monitor's chain, whose lead was
+0.044 ns. The output leaf buffers and the hold round were as in
 release 1.2::
 
     [INFO FLW-1045] Latest core or output register at 3.015 ns, so no SRAM read clock before 2.465 ns.
