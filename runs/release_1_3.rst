@@ -68,9 +68,12 @@ clock scans log the skew of every domain (``FLW-1043``), and a warning (``FLW-10
 over the limit.
 
 The tree step's bound raised the delay asked for two write-clock gates of plane A (link 0 from
-0.145 to 0.189 ns, link 1 from 0.130 to 0.174 ns) but not the number of cells, so its edits and
-every database up to the fill stage are the same as in release 1.2 (the same checksums of
-``4_1_cts``, ``5_2_route`` and ``5_3_fillcell``). At the tree, on the placement estimate::
+0.145 to 0.189 ns, link 1 from 0.130 to 0.174 ns) but not the number of cells, so its edits are
+those of release 1.2, and so are the tree, routed and fill-stage databases (the same checksums of
+``4_1_cts``, ``5_2_route`` and ``5_3_fillcell``). The global-route database's checksum differed
+from release 1.2's and from that of the first start at 70bffb6, which equalled release 1.2's,
+while the detailed route that followed gave the same database. At the tree, on the placement
+estimate::
 
     [INFO FLW-1043] Tree balance: clk_core skew 0.586 ns, latest 3.246 ns at u_core.u_selector.g_bank[0]...
     [WARNING FLW-1044] Tree balance: rxa_clk skew 0.613 ns over 0.60 ns.
