@@ -226,7 +226,7 @@ SIGNOFF_CONFIG = signoff/conduit_dps.toml
 .PHONY: test function-check
 
 function-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci-function -j $(THREADS)
 
 test: function-check ci-place
 

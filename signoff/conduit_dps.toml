@@ -110,3 +110,8 @@ reason = "the links are synchronous to their forwarded clocks and timed against 
 [[fault]]
 patch = "tests/faults/skip_one_read.patch"
 fails = "bench"
+
+# A chip reset that leaves IRQ_EN as written must fail the bench's reset run
+[[fault]]
+patch = "tests/faults/irq_enable_no_reset.patch"
+fails = "bench"

@@ -1128,7 +1128,7 @@
     set_plane_state(plane, frame + 1, MAX_FRAMES - 1, LS_ALIVE);
   endtask
 
-  // Each domain's reset alone in mid-traffic, then a chip reset
+  // Each domain's reset alone in mid-traffic, then a chip reset, which must also clear IRQ_EN
   task automatic test_resets();
     setup_t setup;
     longint asserted;
@@ -1199,6 +1199,15 @@
     wait_checked(10);
     check_latency("after the core reset", 1'b1);
 
+    // Every alarm enabled onto irq before the chip reset, so that the reset must clear IRQ_EN
+    reg_write(REG_IRQ_EN, 32'hF_FFFF);
+    reg_expect(REG_IRQ_EN, 32'hF_FFFF, '1, "IRQ_EN before the chip reset");
+    reg_read(REG_ALARM, value);
+    if (value == 32'h0)
+      fail("no alarm set before the chip reset");
+    if (irq !== 1'b1)
+      fail($sformatf("irq low before the chip reset with ALARM 0x%08h and every alarm enabled", value));
+
     // Chip reset in mid-traffic, a frame taken in the first cycle after it, and the start again
     wait_frame_point(11, 6000);
     asserted = now_cycle();
@@ -1208,6 +1217,7 @@
     if (value !== 32'hC0D5_0001)
       fail($sformatf("ID read in the first cycle after a chip reset is 0x%08h", value));
     reg_expect(REG_OFFSET, 32'h0, '1, "OFFSET after a chip reset");
+    reg_expect(REG_IRQ_EN, 32'h0, '1, "IRQ_EN after a chip reset");
     reg_write(REG_OFFSET, 32'(setup.offset));
     reg_write(REG_SEL_CFG, setup.sel_cfg);
     expect_lock(12, setup.offset);

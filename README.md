@@ -97,7 +97,7 @@ SG13G2 kit in `$PDK_ROOT`. No file of the kit is copied into the repository.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: lock, design, bench, coverage and mutants checks of `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make test` | the CI test: lock, design, bench, coverage, mutants and planted-fault checks of `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow by stage into `build/flow/` |
 | `make flow` | synthesis to the final GDS with seal ring and fill |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pin list, scan chains and spare list into `build/flow/handoff/`, each read back by `make handoff-check`, with a manifest of checksums |
@@ -157,6 +157,13 @@ Every check of the project's own passed on the release 1.3 database. The bench h
 The ten bench runs took 19.3 s of CPU in the release 1.3 run against the 40 s budget in
 `design.json` (run record *Bench time*). The one surviving mutant is equivalent, as the design
 review argues under *Surviving mutants*.
+
+The bench has changed since release 1.3: its reset run (`test=resets`) now enables every alarm
+onto `irq` before the chip reset, checks that `irq` is high, and reads IRQ_EN back as 0 after the
+reset. A planted fault that leaves IRQ_EN out of the chip reset
+(`tests/faults/irq_enable_no_reset.patch`) fails that run in the sign-off `faults` check, which
+`make test` now runs as well. On that bench `make function-check` on eight threads passed lock,
+design, bench, coverage, mutants and faults, and the ten runs took 16.2 s of CPU.
 
 Known weaknesses of release 1.3, each written down in its run record:
 
