@@ -916,11 +916,14 @@ Power
 =====
 
 Each side has one core VDD and one core VSS pad. They feed a core ring of 10 um wide straps on
-TopMetal1 and TopMetal2, 6 um inside the pad ring. TopMetal1 and TopMetal2 straps of 4 um at a
-75.6 um pitch cross the core from the ring, and the Metal1 rails hang from TopMetal1. The upright
-SRAMs get Metal5 stripes (2 um on a 16 um pitch) over their Metal4 supply pins, joined to
-TopMetal1. The turned SRAMs, whose supply pins run along x, get TopMetal1 stripes (2.2 um on a
-20 um pitch) with via stacks down to Metal4.
+TopMetal1 and TopMetal2, 6 um inside the pad ring. The VDD and VSS lines of the ring are 5 um apart,
+which is the layout rules' minimum space beside a TopMetal2 line wider than 5 um over a run of more
+than 50 um (TM2.bR). Sign-off runs a deck of the project's own for that rule, since the kit's deck
+finds no marker between two plain parallel lines. TopMetal1 and TopMetal2 straps of 4 um at a 75.6
+um pitch cross the core from the ring, and the Metal1 rails hang from TopMetal1. The upright SRAMs
+get Metal5 stripes (2 um on a 16 um pitch) over their Metal4 supply pins, joined to TopMetal1. The
+turned SRAMs, whose supply pins run along x, get TopMetal1 stripes (2.2 um on a 20 um pitch) with
+via stacks down to Metal4.
 
 The static drop limit is 2% per rail at 1.25 times the worse of the two workloads, so each rail
 may drop 1.6% (19 mV at 1.2 V) at the workload's own power. Static drop scales with current, so the

@@ -10,6 +10,10 @@ synth = "$flow/results/1_2_yosys.v"
 odb = "$flow/results/6_final.odb"
 gds = "$flow/results/6_final.gds"
 
+# The kit's recommended space beside wide TopMetal2 lines, which the main rules leave out
+[decks]
+own = ["signoff/rules/topmetal2_wide_space.drc"]
+
 # The pad cells' timing views at each locked corner
 [[corner]]
 name = "slow_1p08V_125C"

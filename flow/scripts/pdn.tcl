@@ -25,7 +25,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core ring on the top metals, tied to every VDD and VSS pad, with straps of both top metals
 # across the core and Metal1 rails along the rows
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -pad_offsets 6.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -pad_offsets 6.0 \
   -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
