@@ -228,7 +228,7 @@ SIGNOFF_CONFIG = signoff/conduit_dps.toml
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci-function -j $(THREADS)
 
-test: function-check ci-place
+test: function-check deck-cases ci-place
 
 # Hand-off views of the final layout: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode,
 # pin list and scan chains. Every view is written from the final database, read back, and listed

@@ -412,3 +412,29 @@ ir-tables:
 
 ir-report: ir-runs
 	$(MAKE) --no-print-directory ir-tables
+
+# The project's own deck of sign-off's drc on its test layouts: the layout that breaks TM2.bR must
+# give one marker and the three that keep it none
+DECK_CASES_DIR = $(CHECKS_BUILD)/deck_cases
+DECK_CASES     = wide_4um:1 wide_5um:0 narrow_2um:0 short_4um:0
+DECK          ?= signoff/rules/topmetal2_wide_space.drc
+
+.PHONY: deck-cases
+
+deck-cases:
+	rm -rf $(DECK_CASES_DIR)
+	mkdir -p $(DECK_CASES_DIR)
+	klayout -b -r tests/cases/topmetal2_wide_space/lines.py -rd output=$(DECK_CASES_DIR) > $(DECK_CASES_DIR)/lines.log 2>&1 \
+	  || { tail -3 $(DECK_CASES_DIR)/lines.log; echo "DECK CASES FAIL: the layouts were not written"; exit 1; }
+	status=0; \
+	for case in $(DECK_CASES); do \
+	  name=$${case%%:*}; expected=$${case##*:}; \
+	  klayout -b -r $(DECK) -rd input=$(DECK_CASES_DIR)/$$name.gds -rd top_cell=$$name \
+	    -rd report=$(DECK_CASES_DIR)/$$name.lyrdb > $(DECK_CASES_DIR)/$$name.log 2>&1 \
+	    && grep -q "<name>TM2.bR</name>" $(DECK_CASES_DIR)/$$name.lyrdb \
+	    || { echo "DECK CASE $$name: the deck did not run, see $(DECK_CASES_DIR)/$$name.log"; status=1; continue; }; \
+	  found=$$(grep -c "<item>" $(DECK_CASES_DIR)/$$name.lyrdb); \
+	  echo "DECK CASE $$name: $$found markers, $$expected expected"; \
+	  test "$$found" = "$$expected" || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "DECK CASES PASS"; else echo "DECK CASES FAIL"; fi; exit $$status

@@ -97,11 +97,12 @@ SG13G2 kit in `$PDK_ROOT`. No file of the kit is copied into the repository.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: lock, design, bench, coverage, mutants and planted-fault checks of `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan check |
+| `make test` | the CI test: lock, design, bench, coverage, mutants and planted-fault checks of `signoff`, the own TopMetal2 deck on its test layouts, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow by stage into `build/flow/` |
 | `make flow` | synthesis to the final GDS with seal ring and fill |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode, pin list, scan chains and spare list into `build/flow/handoff/`, each read back by `make handoff-check`, with a manifest of checksums |
 | `make checks` | the project's own checks on the latest database |
+| `make deck-cases` | the own TopMetal2 deck of sign-off's drc on four small test layouts, one of which breaks TM2.bR (`DECK=...` runs another deck) |
 | `make check-top-layer` | signal and clock wiring above Metal5 on the routed database (`ODB=...`) |
 | `make check-spares` | the spare cells of the final database by island and kind, held to the spare plan (`ODB=...`, `SPARE_LIST=...`) |
 | `make report-scan-enable` | the scan enable tree, its insertion and spread, the slack of its paths and the scan-out pads' settling time in capture mode at the slow and fast corners |
@@ -129,6 +130,14 @@ its bond pads, which the kit draws on TopMetal2, so the item fails on any pad ri
 every signal and clock net of the routed database and fails on a wire, via, router patch or special
 wire above Metal5 that lies outside a pad cell or its bond pad, and on a database without routed
 signal wiring. The open item stands in `signoff/pending` with the command's own line.
+
+Sign-off's drc runs the kit's deck and one deck of the project's own,
+`signoff/rules/topmetal2_wide_space.drc`, for the recommended rule TM2.bR: 5.0 um beside a
+TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um. The kit's deck draws the
+rule with KLayout's default shielding, and on this machine it gives no marker for two plain 10 um
+lines 4 um apart, so our deck checks with shielding off. Its markers are drc items
+`own/topmetal2_wide_space/TM2.bR`. `make deck-cases` runs it on four test layouts, and the deck
+with shielding on fails there.
 
 Every pad's side, slot offset, function and test function stand once, in `flow/pad_ring.csv`. The
 pad script places the ring from it, `make pin-list` takes the functions from it, and
