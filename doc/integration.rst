@@ -327,7 +327,7 @@ again with every clock propagated. Generated clocks, case analysis and every pin
 resolved to the names of the final netlist, so the files need neither the flow nor each other.
 
 Netlist and abstract. The netlist leaves out the physical-only cells (fill, decap, IO filler,
-corner and bond-pad cells) and holds the 26,744 cells of the release 1.3 database that the kit's
+corner and bond-pad cells) and holds the 26,744 cells of the release 1.4 database that the kit's
 Verilog models and Liberty files describe. The LEF abstract gives the die outline, the 73 bond pads
 on TopMetal2 as pins (61 signal pins and the four supply nets) and one obstruction over the die
 inside the seal ring on every metal layer up to TopMetal2.
@@ -335,11 +335,11 @@ inside the seal ring on every metal layer up to TopMetal2.
 Open items
 ==========
 
-Release 1.3 (commit 02744e2) is not signed off. Its release run ended ``SIGNOFF OPEN`` with one
+Release 1.4 (commit 6a3846b) is not signed off. Its release run ended ``SIGNOFF OPEN`` with one
 item open, which ``signoff/pending`` lists as a fault of the sign-off command, and the project's
 own checks all passed on that database.
 
-.. list-table:: Open items of release 1.3
+.. list-table:: Open items of release 1.4
    :header-rows: 1
 
    * - item
@@ -347,5 +347,5 @@ own checks all passed on that database.
      - effect at the pins
    * - top routing layer of the routing check
      - the 61 signal ports are the bond pads, which the kit draws on TopMetal2; no signal or clock
-       wire lies above Metal5 outside the pads (``make check-top-layer``, 178,693 segments)
+       wire lies above Metal5 outside the pads (``make check-top-layer``, 178,691 segments)
      - none

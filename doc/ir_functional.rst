@@ -9,7 +9,7 @@ straps (specification, Power). This report gives the static drop of both core ra
 functional peak, fed from the bond pads of those eight pads. The shift workload has a report of
 its own, and the two share the figures at 1.25 times the worse workload.
 
-The figures come from the release 1.3 run of ``make signoff`` at commit 02744e2. The functional power
+The figures come from the release 1.4 run of ``make signoff`` at commit 6a3846b. The functional power
 and the drop at the workload's own power are the sign-off command's, from its ``power`` and ``ir``
 checks. The what-ifs that the command does not run (1.25 times the power, and a pad left
 unbonded) come from the project's own script, ``flow/scripts/report_shift_ir.tcl``, on the same
@@ -50,7 +50,7 @@ pad pair that feeds the worst drop.
 The drop is lowest along the east and west edges and grows toward the middle of the core, where
 the selector region and the clock trees draw most of the current. The east and west pads deliver
 about four fifths of the current (see the pad currents below), and the north and south pads the
-rest. In the release 1.3 run the worst VDD terminal is a clock buffer (``sg13g2_buf_16``) in the
+rest. In the release 1.4 run the worst VDD terminal is a clock buffer (``sg13g2_buf_16``) in the
 north-east, 9 um from the link 7 buffer's SRAM. Its tree is named after the link 1 buffer's collar
 clock. The worst VSS terminal is another ``sg13g2_buf_16``, of the link 4 buffer's collar clock
 tree, about 180 um north of the core centre and 28 um from that buffer's SRAM. The east pair
@@ -62,7 +62,7 @@ rows. An earlier release run found a sliver a few nanometres wide between such a
 its via stack, where the solver had split the rail at overlapping cell pins (run record *IR drop
 reports of the release run*). The grid of the release 1.1 database, written out with
 ``write_pg_spice``, had no such sliver between either worst terminal and its via stack. That check
-was not repeated on the release 1.3 database. We report the solver's figures as they stand.
+was not repeated on the release 1.4 database. We report the solver's figures as they stand.
 
 At 1.25 times the worse workload
 ================================
@@ -85,9 +85,10 @@ the VSS analysis.
 
 .. include:: ir/functional_pads.rst
 
-In the release 1.3 run the east pair carries the most current on both rails (41% of VDD and 42% of
-VSS). Without the east VDD pad or the east VSS pad the worst terminal of that rail stays where it
-was and drops by 1.96 and 1.56 mV more. Both rails stay far inside the limit.
+In the release 1.4 run the east pair carries the most current on both rails (41% of VDD and 42% of
+VSS). Without the east VDD pad the worst VDD terminal stays where it was and drops by 1.96 mV
+more. Without the east VSS pad the worst VSS terminal moves 24 um west, to (1061.2, 1262.7) um,
+and drops by 1.56 mV more. Both rails stay far inside the limit.
 
 What is left out
 ================
@@ -113,13 +114,13 @@ How the figures were made
      - input
    * - power by group, pins annotated
      - sign-off ``power`` check
-     - release 1.3 run, bench ``test=workload`` on the final netlist
+     - release 1.4 run, bench ``test=workload`` on the final netlist
    * - worst drop at the workload's own power, drop maps
      - sign-off ``ir`` check (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``)
-     - release 1.3 run, final database
+     - release 1.4 run, final database
    * - 1.25 times, pad currents, a pad left out
      - ``report_shift_ir.tcl`` (``make ir-runs``)
-     - release 1.3 final database, the ``power`` check's instance table
+     - release 1.4 final database, the ``power`` check's instance table
    * - tables and maps in this document
      - ``flow/scripts/ir_report.py`` (``make ir-report``)
      - the two above

@@ -12,8 +12,8 @@ workload.
 The sign-off command analyses the functional workload alone, so every shift figure here comes from
 the project's own scripts, ``flow/scripts/report_shift_power.tcl`` for the power and
 ``flow/scripts/report_shift_ir.tcl`` for the grid. They ran on the final database and the scan
-flush activity of the release 1.3 run of ``make signoff`` at commit 02744e2, at the script commit that
-each table names, which is 02744e2 as well.
+flush activity of the release 1.4 run of ``make signoff`` at commit 6a3846b, at the script commit that
+each table names, which is 6a3846b as well.
 
 Workload
 ========
@@ -53,10 +53,10 @@ In shift the current gathers in the selector region in the middle of the core, w
 half of the registers, while the SRAMs rest. Both rails drop most there, and the drop falls off
 toward the east and west pads, which deliver about four fifths of the current (see the pad
 currents below). As in the functional analysis, the worst terminal of each rail is a clock buffer.
-The sliver check of the functional report was not repeated on the release 1.3 database, so we
+The sliver check of the functional report was not repeated on the release 1.4 database, so we
 report the solver's figure as it stands.
 
-In the release 1.3 run the worst VDD terminal is the second buffer of the core clock trunk
+In the release 1.4 run the worst VDD terminal is the second buffer of the core clock trunk
 (``sg13g2_buf_8``), south-west of the core centre and 7 um from the link 1 buffer's SRAM, and the
 west pair feeds it, with the east pair close behind. The worst VSS terminal is a clock buffer
 (``sg13g2_buf_16``) of the slot clock of bank 3, slot 2, in the selector south-east of the core
@@ -82,7 +82,7 @@ VDD analysis and its VSS pad left out of the VSS analysis.
 
 .. include:: ir/shift_pads.rst
 
-In the release 1.3 run the east pair carries the most current on both rails (42% of VDD and 43% of
+In the release 1.4 run the east pair carries the most current on both rails (42% of VDD and 43% of
 VSS), as in the functional workload. Without its VDD or VSS pad the worst terminal of that rail
 moves east and drops by 0.84 and 0.79 mV more, which leaves both rails far inside the limit.
 
@@ -118,10 +118,10 @@ How the figures were made
      - release final database, the dump above
    * - worst drop, drop maps, 1.25 times, pad currents, a pad left out
      - ``report_shift_ir.tcl`` (the same targets)
-     - release 1.3 final database, the instance power above
+     - release 1.4 final database, the instance power above
    * - functional figures in the shared table
      - sign-off ``power`` and ``ir`` checks
-     - release 1.3 run
+     - release 1.4 run
    * - tables and maps in this document
      - ``flow/scripts/ir_report.py`` (``make ir-report``)
      - the runs above

@@ -626,7 +626,7 @@ balance tolerance (0.05 ns) as its margin. The fanout split, the tree balance an
 scans log the skew of each domain as the clock report takes it (``FLW-1043``, and ``FLW-1044``
 over the limit), on the placement estimate at the tree and on extracted parasitics in the ECO. The
 figure after the fanout split comes before the gated trees are balanced, so it reads high. Only
-the routed figure is held to the limit, because the estimate is far from it: in the release 1.3
+the routed figure is held to the limit, because the estimate is far from it: in the release 1.4
 run the tree balance read 0.586 ns for ``clk_core`` and 0.613 ns for ``rxa_clk``, and the clock
 report 0.529 and 0.298 ns on the final database.
 

@@ -46,3 +46,6 @@ release 1.2 (make signoff at 03bec82 to the fill stage on 10 threads; from the E
 release 1.3 ECO trial (ECO stage at 70bffb6 on the release 1.2 build's fill-stage database; 4 threads),ECO stage and clock report (core skew 0.529 ns),,,0.072 (test modes; ECO scan),,,,release_1_3.rst
 release 1.3 first start (make signoff at 70bffb6; stopped in detailed routing for message numbers),global route,,,,,,,release_1_3.rst
 release 1.3 (make signoff at 02744e2 on 10 threads),GDS sign-off own checks and documents,0.517,0.000,0.072 (all modes),0,0,626422,release_1_3.rst
+ring lines 4 um apart (floorplan of b3138c9 with -spacings 4.0; signoff run --only drc on its streamed GDS; 4 threads),floorplan DRC (own TM2.bR deck failed),,,,,2 own TM2.bR markers,,release_1_4.rst
+ring lines 5 um apart (floorplan of 6a3846b; signoff run --only drc on its streamed GDS; 4 threads),floorplan DRC (own TM2.bR deck passed),,,,,0 own TM2.bR markers,,release_1_4.rst
+release 1.4 (make signoff at 6a3846b on 10 threads),GDS sign-off own checks and documents,0.517,0.000,0.072 (all modes),0,0,626422,release_1_4.rst

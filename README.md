@@ -8,71 +8,71 @@ IHP SG13G2 with a 140 MHz core clock, nine SRAM macros and about 26,000 placed c
 pad-limited ring of 73 pads (2,160 um square), with full scan in four staggered shift groups and
 memory BIST.
 
-![Routed chip of release 1.3, with seal ring and fill](runs/img/layout.png)
+![Routed chip of release 1.4, with seal ring and fill](runs/img/layout.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 02744e2. The release 1.3 run (`runs/release_1_3.rst`), `make signoff
-RUN_NAME="release 1.3"` in a fresh clone, rebuilt the chip from the RTL to a routed, filled and
-sealed GDS, wrote the hand-off views, ran `signoff run`, every check of the project's own and
-`make docs`, at that commit and without a stop. The picture above is that run's GDS.
+Release 1.4 is commit 6a3846b. The release 1.4 run (`runs/release_1_4.rst`), `make signoff
+RUN_NAME="release 1.4"` in a fresh clone on ten threads, rebuilt the chip from the RTL to a routed,
+filled and sealed GDS, wrote the hand-off views, ran `signoff run`, every check of the project's
+own and `make docs`, at that commit and without a stop. The picture above is that run's GDS.
 
-Release 1.3 changes the clock edits of the flow and nothing else, so that the core clock skew
-stays inside the specification's 0.6 ns. The ECO stage's clock trim now keeps every SRAM read
-clock within the skew limit less 0.05 ns of the latest core or `clk_out` register, and the tree
-step's SRAM lead takes the same bound. The fanout split, the tree balance and the ECO's clock
-scans log the skew of every domain as the clock report measures it. The RTL and the stages up to
-the routed and filled database are those of release 1.2, which mended five RTL defects found at
-the chip's pins (`runs/defect_mends.rst`, `runs/release_1_2.rst`). Every ECO script in the tree
-runs in the ECO stage of `make route`, and none is kept for an earlier layout.
+Release 1.4 moves the core ring's VDD and VSS lines 5 um apart on both top metals, as the layout
+rules ask beside TopMetal2 lines wider than 5 um over a run of more than 50 um (TM2.bR), and
+sign-off's drc now runs a deck of the project's own for that rule. The RTL, the constraints and
+every other flow script are those of release 1.3, and the bench has the reset run's IRQ_EN check
+described under Status. Placement, clock tree, routing and the ECO edits came out as in release
+1.3, and every figure of the table below is release 1.3's but for the bench time, a functional
+drop 0.01 mV smaller on VSS and two fewer signal segments in the top-layer check.
 
 **The design is not signed off.** Sign-off ended `SIGNOFF OPEN` with one open item, the routing
 check's top-layer item, which counts the 61 signal ports, and these are the bond pads that the kit
 draws on TopMetal2. That item is a fault of the command on a padded die (`signoff/pending`), and
-`make check-top-layer` stands in for it and passes. Every other check of sign-off and every check
-of the project's own passed. `signoff run --release` was not run on this database.
+`make check-top-layer` stands in for it and passes. Every other check of sign-off, the own
+TopMetal2 deck included, and every check of the project's own passed. `signoff run --release` was
+not run on this database.
 
-Release 1.2 (commit 907479e, `runs/release_1_2.rst`) is the previous release. Its commit is
+Release 1.3 (commit 02744e2, `runs/release_1_3.rst`) is the previous release. Its commit is
 unchanged, and it was not rebuilt for this release.
 
 ## Targets and results
 
-Every figure comes from the release 1.3 run at commit 02744e2 unless the table names another run.
+Every figure comes from the release 1.4 run at commit 6a3846b unless the table names another run.
 The run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, `bytes_per_cycle` of the workload | 1.0 | 1.0 | release 1.3 (sign-off bench) |
-| setup, `func` and `bist`, slow corner, extracted | 0 ns | +0.637 ns register to register (the read that the lock cycle issues); +0.517 ns on the `spi_miso` output | release 1.3 |
-| setup, `shift` and `capture`, slow corner | 0 ns | +6.587 and +6.627 ns (capture: `scan_en` through the scan-out mux) | release 1.3 |
-| hold, `func` and `bist`, slow and fast | 0 ns | +0.268 and +0.072 ns | release 1.3 |
-| hold, `shift`, slow and fast | 0 ns | +0.268 and +0.072 ns; tester's output hold +0.241 ns (fast) | release 1.3 |
-| hold, `capture`, slow and fast | 0 ns | +0.268 and +0.072 ns; tester's output hold +0.461 ns (fast) | release 1.3 |
-| scan enable in capture, slow and fast | 0 ns; settled before the first strobe at 40 ns | setup +6.627 and +14.286 ns, hold +1.263 and +1.905 ns; scan-out pads settled 18.8 and 11.5 ns after the capture edge | release 1.3 (`make report-scan-enable`, sign-off parasitics) |
-| scan enable tree | five levels for the kit's fanout of 8 | 961 buffers, five levels; insertion 1.741 to 2.470 ns (slow) and 0.697 to 1.027 ns (fast) from the pin | release 1.3 (`make report-scan-enable`) |
-| spare cells | every island of the plan, tied, off chains and clocks | 280 spares in 20 islands, every input tied, every spare and tie `dont_touch` | release 1.3 (`make check-spares`) |
-| slew, capacitance, fanout | the kit's limits | met at every corner | release 1.3 (sign-off `electrical`) |
-| held nets (`test_mode`, `scan_en`, BIST and group enables) | the kit's limits, antenna diodes aside | 1,039 nets within their limits at the three corners | release 1.3 (`make report-held-nets`) |
-| core clock insertion from the pad | 3.5 ns | 2.71 ns (sign-off, `shift_clk1`) | release 1.3 |
-| skew per domain, over the sinks that exchange data | 0.6 ns | core 0.529 ns (0.531 ns with the `clk_out` leaves); rxa 0.298, rxb 0.330, out 0.147 | release 1.3 (`make report-clocks`) |
-| skew per shift group | 0.6 ns | 0.380, 0.495, 0.367 and 0.317 ns | release 1.3 (`make report-clocks`) |
-| SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.041 to 0.249 ns | release 1.3 (`make report-clocks`) |
-| port skew, clock pin slew | 0.5 ns (1.5 ns in the test modes), 150 ps | 0.090 ns in `func`, 0.305 ns in `capture`; 96 ps | release 1.3 (sign-off `clocks`) |
-| hold buffers | 8% of cell area | 4.94% (1,916 cells) | release 1.3 (`make report-hold`) |
-| static drop, functional workload, per rail | 1.6% at its own power | VDD 0.340% (4.08 mV), VSS 0.312% (3.75 mV) at 94.1 mW (52.3 mW in the pads) | release 1.3 (sign-off `ir`) |
-| static drop at 1.25 times the worse workload (functional) | 2% | VDD 0.425%, VSS 0.390% (scaled, and confirmed by a re-run of the shift IR script) | release 1.3 (`make docs`, IR what-if runs) |
-| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.149% (1.78 mV), VSS 0.139% (1.67 mV) at 19.2 mW in the core | release 1.3 (`make report-shift-ir`) |
-| scan chains | 8, within 5% of the mean | 8 chains of 720 to 743 registers; flush passes with 2 captures and every `scan_en` change inside the capture timing | release 1.3 (`make scan-flush`) |
-| latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | release 1.3 (`make latency`) |
-| memory BIST on the netlist, links active | all nine SRAMs | pass, fail when inverted, and a silent plane times out | release 1.3 (`make netlist-bist`) |
-| test procedure followed by both netlist benches | every check | 146 checks passed | release 1.3 (`make procedure-check`) |
-| router violations, DRC with fill and density, LVS | 0, clean, clean | 0, clean, clean | release 1.3 |
-| signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or patch above Metal5 outside the pads (178,693 segments) | release 1.3 (`make check-top-layer`) |
-| pad sides and order | as the pad ring table | 73 pads on their sides, in order and at their slot offsets | release 1.3 (`make check-pins`) |
-| gate-level bench, equivalence, crossings, antennas | pass | pass on the final netlist, spares included | release 1.3 |
-| mutants | 85% and 70% | 96.7% and 100% (the one survivor equivalent) | release 1.3 |
-| coverage | 90% lines and branches | 99.75% and 98.9% | release 1.3 |
-| bench time | 40 s | 19.3 s | release 1.3 (sign-off `rtl_simulation_s`) |
+| throughput, `bytes_per_cycle` of the workload | 1.0 | 1.0 | release 1.4 (sign-off bench) |
+| setup, `func` and `bist`, slow corner, extracted | 0 ns | +0.637 ns register to register (the read that the lock cycle issues); +0.517 ns on the `spi_miso` output | release 1.4 |
+| setup, `shift` and `capture`, slow corner | 0 ns | +6.587 and +6.627 ns (capture: `scan_en` through the scan-out mux) | release 1.4 |
+| hold, `func` and `bist`, slow and fast | 0 ns | +0.268 and +0.072 ns | release 1.4 |
+| hold, `shift`, slow and fast | 0 ns | +0.268 and +0.072 ns; tester's output hold +0.241 ns (fast) | release 1.4 |
+| hold, `capture`, slow and fast | 0 ns | +0.268 and +0.072 ns; tester's output hold +0.461 ns (fast) | release 1.4 |
+| scan enable in capture, slow and fast | 0 ns; settled before the first strobe at 40 ns | setup +6.627 and +14.286 ns, hold +1.263 and +1.905 ns; scan-out pads settled 18.8 and 11.5 ns after the capture edge | release 1.4 (`make report-scan-enable`, sign-off parasitics) |
+| scan enable tree | five levels for the kit's fanout of 8 | 961 buffers, five levels; insertion 1.741 to 2.470 ns (slow) and 0.697 to 1.027 ns (fast) from the pin | release 1.4 (`make report-scan-enable`) |
+| spare cells | every island of the plan, tied, off chains and clocks | 280 spares in 20 islands, every input tied, every spare and tie `dont_touch` | release 1.4 (`make check-spares`) |
+| slew, capacitance, fanout | the kit's limits | met at every corner | release 1.4 (sign-off `electrical`) |
+| held nets (`test_mode`, `scan_en`, BIST and group enables) | the kit's limits, antenna diodes aside | 1,039 nets within their limits at the three corners | release 1.4 (`make report-held-nets`) |
+| core clock insertion from the pad | 3.5 ns | 2.71 ns (sign-off, `shift_clk1`) | release 1.4 |
+| skew per domain, over the sinks that exchange data | 0.6 ns | core 0.529 ns (0.531 ns with the `clk_out` leaves); rxa 0.298, rxb 0.330, out 0.147 | release 1.4 (`make report-clocks`) |
+| skew per shift group | 0.6 ns | 0.380, 0.495, 0.367 and 0.317 ns | release 1.4 (`make report-clocks`) |
+| SRAM read clock lead, every read register | -0.56 to 1.68 ns | 0.041 to 0.249 ns | release 1.4 (`make report-clocks`) |
+| port skew, clock pin slew | 0.5 ns (1.5 ns in the test modes), 150 ps | 0.090 ns in `func`, 0.305 ns in `capture`; 96 ps | release 1.4 (sign-off `clocks`) |
+| hold buffers | 8% of cell area | 4.94% (1,916 cells) | release 1.4 (`make report-hold`) |
+| static drop, functional workload, per rail | 1.6% at its own power | VDD 0.340% (4.08 mV), VSS 0.312% (3.74 mV) at 94.1 mW (52.3 mW in the pads) | release 1.4 (sign-off `ir`) |
+| static drop at 1.25 times the worse workload (functional) | 2% | VDD 0.425%, VSS 0.390% (scaled, and confirmed by a re-run of the shift IR script) | release 1.4 (`make docs`, IR what-if runs) |
+| static drop, shift workload, per rail | 1.6% at its own power | VDD 0.149% (1.78 mV), VSS 0.139% (1.67 mV) at 19.2 mW in the core | release 1.4 (`make report-shift-ir`) |
+| scan chains | 8, within 5% of the mean | 8 chains of 720 to 743 registers; flush passes with 2 captures and every `scan_en` change inside the capture timing | release 1.4 (`make scan-flush`) |
+| latency, buffer read to output register | 5 (positions 0, 2), 6 (positions 1, 3) | 5, 6, 5, 6 after every reset kind | release 1.4 (`make latency`) |
+| memory BIST on the netlist, links active | all nine SRAMs | pass, fail when inverted, and a silent plane times out | release 1.4 (`make netlist-bist`) |
+| test procedure followed by both netlist benches | every check | 146 checks passed | release 1.4 (`make procedure-check`) |
+| router violations, DRC with fill and density, LVS | 0, clean, clean | 0, clean (the kit's deck and the own TM2.bR deck), clean | release 1.4 |
+| signal routing layers | Metal1 to Metal5 | no signal or clock wire, via or patch above Metal5 outside the pads (178,691 segments) | release 1.4 (`make check-top-layer`) |
+| pad sides and order | as the pad ring table | 73 pads on their sides, in order and at their slot offsets | release 1.4 (`make check-pins`) |
+| gate-level bench, equivalence, crossings, antennas | pass | pass on the final netlist, spares included | release 1.4 |
+| mutants | 85% and 70% | 96.7% and 100% (the one survivor equivalent) | release 1.4 |
+| coverage | 90% lines and branches | 99.75% and 98.9% | release 1.4 |
+| bench time | 40 s | 25.2 s | release 1.4 (sign-off `rtl_simulation_s`) |
 
 ## Repository
 
@@ -83,7 +83,7 @@ The run records are in `runs/`.
 | `model/` | Python reference model and the generator of the workload vectors in `tests/cases/` |
 | `tests/` | the project's own checks (scan flush, four-state reset, netlist BIST, latency, test procedure), planted faults, check inputs |
 | `flow/` | constraints by mode (`flow/sdc/`), the flow configuration, the pad ring table and one script per job |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `signoff/` | sign-off configuration, the specification's limits, the open items and the own drc deck (`rules/`) |
 | `doc/` | specification (`plan.rst`), interface, test procedure, design review, integration notes, pinout (generated), the IR drop reports of both workloads (`ir_functional.rst`, `ir_shift.rst`, with generated tables in `doc/ir/` and drop maps in `doc/img/`) |
 | `runs/` | run table, run records and pictures |
 
@@ -143,11 +143,11 @@ Every pad's side, slot offset, function and test function stand once, in `flow/p
 pad script places the ring from it, `make pin-list` takes the functions from it, and
 `make check-pins` holds the pin list of the database to it.
 
-The release 1.3 run took 91 minutes on ten threads of a 15-core machine: 25 from synthesis to the
-fill stage, 28 for the ECO stage and the GDS, 5 for `make handoff`, 25 for `signoff run` and 8 for
-`make checks` and `make docs` (`runs/release_1_3.rst`). `make docs` writes the procedure figures,
+The release 1.4 run took 94 minutes on ten threads of a 15-core machine: 25 from synthesis to the
+fill stage, 30 for the ECO stage and the GDS, 6 for `make handoff`, 25 for `signoff run` and 8 for
+`make checks` and `make docs` (`runs/release_1_4.rst`). `make docs` writes the procedure figures,
 the pinout and the IR reports' tables and maps into `doc/` with the run's name (`RUN_NAME`) and
-commit, and a release's record commits them; in this run they named 02744e2.
+commit, and a release's record commits them; in this run they named 6a3846b.
 
 ## RTL freeze
 
@@ -158,23 +158,22 @@ The RTL was frozen after the reset synchronizer fix found by the scan flush
 
 ## Status
 
-Release 1.3 is not signed off. The one open item of sign-off is the top-layer item of its routing
+Release 1.4 is not signed off. The one open item of sign-off is the top-layer item of its routing
 check, a fault of the command on a padded die, which stands in `signoff/pending` with its reason.
-Every check of the project's own passed on the release 1.3 database. The bench has no open item
+Every check of the project's own passed on the release 1.4 database. The bench has no open item
 (`tb/pending` is absent).
 
-The ten bench runs took 19.3 s of CPU in the release 1.3 run against the 40 s budget in
-`design.json` (run record *Bench time*). The one surviving mutant is equivalent, as the design
-review argues under *Surviving mutants*.
+The ten bench runs took 25.2 s of CPU in the release 1.4 run against the 40 s budget in
+`design.json` (run record *Bench time*); `signoff run` runs its checks side by side, and
+`make function-check` on eight threads gave 16.2 s for the same bench. The one surviving mutant
+is equivalent, as the design review argues under *Surviving mutants*.
 
-The bench has changed since release 1.3: its reset run (`test=resets`) now enables every alarm
-onto `irq` before the chip reset, checks that `irq` is high, and reads IRQ_EN back as 0 after the
-reset. A planted fault that leaves IRQ_EN out of the chip reset
-(`tests/faults/irq_enable_no_reset.patch`) fails that run in the sign-off `faults` check, which
-`make test` now runs as well. On that bench `make function-check` on eight threads passed lock,
-design, bench, coverage, mutants and faults, and the ten runs took 16.2 s of CPU.
+The bench's reset run (`test=resets`) enables every alarm onto `irq` before the chip reset,
+checks that `irq` is high, and reads IRQ_EN back as 0 after the reset. A planted fault that leaves
+IRQ_EN out of the chip reset (`tests/faults/irq_enable_no_reset.patch`) fails that run in the
+sign-off `faults` check, which `make test` runs as well.
 
-Known weaknesses of release 1.3, each written down in its run record:
+Known weaknesses of release 1.4, each written down in its run record:
 
 - The latest core register is a selector `total` register at 2.661 ns that the tree step gave a
   leaf buffer of its own, 0.13 ns after the bulk of the core registers. With the skew bound it
@@ -206,3 +205,10 @@ Known weaknesses of release 1.3, each written down in its run record:
 - The skew that the tree step logs on the placement estimate is far from the routed figure
   (0.613 ns for `rxa_clk` at the tree, 0.298 ns routed), so only the ECO's bound and the clock
   report hold the limit.
+- The own TM2.bR deck is the project's reading of a recommended rule of the layout rules, run with
+  KLayout's shielding off. It is held only to the four test layouts of `make deck-cases` and to the
+  floorplans with 4 and 5 um between the ring lines, and the kit's own TM2.bR item, which passes
+  here, finds neither of the 4 um cases (`runs/release_1_4.rst`).
+- The top-layer check counted 178,691 signal and clock segments against 178,693 in release 1.3,
+  with the same via count and wire length in sign-off. Which two segments differ was not looked
+  into.
